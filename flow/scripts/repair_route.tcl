@@ -1,4 +1,4 @@
-# Mulgara timing repair after routing
+# Mulgara repair after routing
 
 source [file join [file dirname [info script]] route_util.tcl]
 read_built_stage $::env(PREVIOUS_DB)
@@ -32,6 +32,7 @@ if {[timing_violated]} {
 write_stage $::env(STAGE_DB)
 extract_corners $::env(REPORTS_DIR)/5_7_repair
 report_corner_timing 5_7_repair
+report_check_types -max_slew -max_capacitance -violators
 if {$problems} {
     error "route repair: the routing is not clean"
 }
