@@ -43,9 +43,10 @@ ci-early: $(GPL_DB)
 	$(SIGNOFF) --early $(GPL_DB) --out build/signoff-early
 
 # Full sign-off from a clean checkout: every stage, the command, and the project's own checks
+# The own checks run whatever the command's verdict, and the target fails if either failed.
 signoff: views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory own-checks
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 signoff-run:
 	$(SIGNOFF) --out build/signoff/mulgara

@@ -37,10 +37,12 @@ report_corner_timing 5_5_grt_before_repair
 
 # Repair what the routes changed
 # Cells that repair adds or moves are legalized and their nets routed again incrementally. Slew and capacitance keep a
-# margin and long wires get buffers, since the extracted wires come out heavier than the global routes, and a 700 um
-# net in the register file broke the slew limit after routing.
+# margin, since the extracted wires come out heavier than the global routes. A few long nets came out at twice their
+# estimate, past any margin; the route repair buffers those on the extracted wires. Buffering every wire over 400 um
+# here put 461 buffers on 354 nets, well under the 1,471 um that the resizer finds best for delay, left 653
+# endpoints failing setup, and the incremental router then stopped (GRT-0228).
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

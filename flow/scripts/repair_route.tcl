@@ -18,21 +18,27 @@ report_corner_timing 5_7_repair_before
 
 # Repair and route the changed nets
 set problems 0
-if {[timing_violated]} {
+set repair_timing [timing_violated]
+set violators [electrical_violators]
+if {[llength $violators]} {
+    puts "route repair: [llength $violators] pins over a slew or capacitance limit: [join $violators {, }]"
+}
+if {$repair_timing || [llength $violators]} {
     set drc_report $::env(REPORTS_DIR)/5_7_repair_drc.rpt
     set route_args [list -output_drc $drc_report -verbose 1]
-    repair_routed_timing $route_args
+    repair_routed $route_args $repair_timing $violators
     set antennas [repair_antenna_rounds $route_args 5_7_repair]
     set problems [route_problems "route repair" $drc_report $antennas]
 } else {
-    puts "route repair: setup and hold are met at every corner, nothing to repair"
+    puts "route repair: timing and limits are met at every corner, nothing to repair"
 }
 
 # Time the repaired design
 write_stage $::env(STAGE_DB)
 extract_corners $::env(REPORTS_DIR)/5_7_repair
 report_corner_timing 5_7_repair
-report_check_types -max_slew -max_capacitance -violators
+set left [electrical_violators]
+puts "route repair: [llength $left] pins over a slew or capacitance limit after repair"
 if {$problems} {
     error "route repair: the routing is not clean"
 }

@@ -48,6 +48,66 @@ proc timing_violated {} {
     return 0
 }
 
+# Find the pins over a slew or capacitance limit at any corner
+# The report is read line by line, and a count of violations that no line names stops the stage.
+proc electrical_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$count && ![llength $pins]} {
+        error "route repair: $count slew or capacitance violations, but no report line names a pin"
+    }
+    return [lsort -unique $pins]
+}
+
+# Buffer the nets that break a slew or capacitance limit on the extracted wires
+# Each such net gets a buffer beside its driver, which then drives only that short wire. Repair by resizing cannot
+# serve an SRAM's read data, and the routed wires of a few long nets came out at up to twice their global-route
+# estimate, past any margin at global route. Clock nets belong to the tree and are only listed.
+proc buffer_violating_nets {pins} {
+    set nets {}
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[llength $pin] != 1} {
+            error "route repair: the violating pin $name matches [llength $pin] pins"
+        }
+        set sta_net [get_nets -of_objects $pin]
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net eq "NULL"} {
+            error "route repair: no net at the violating pin $name"
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "route repair: [$net getName] is a clock net and is left to the tree"
+            continue
+        }
+        dict set nets [$net getName] [list $net $sta_net]
+    }
+    set count 0
+    dict for {name objects} $nets {
+        lassign $objects net sta_net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [is_bterm $driver]} {
+            puts "route repair: $name is driven by a port and is left as it is"
+            continue
+        }
+        set box [$driver getBBox]
+        set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+        incr count
+        insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -net $sta_net -location [list $x $y] \
+            -buffer_name eco_buffer_$count -net_name eco_net_$count
+        puts "route repair: $name buffered by $::env(ECO_BUFFER_CELL) at ($x, $y)"
+    }
+    return [dict size $nets]
+}
+
 # Record what each signal net connects and where
 proc wiring_signatures {} {
     set signatures {}
@@ -63,19 +123,22 @@ proc wiring_signatures {} {
     return $signatures
 }
 
-# Repair timing on a routed design
+# Repair timing and limits on a routed design
 # Repair runs on the extracted parasitics. Setup repair only sizes cells and swaps pins, since its buffering rebuilds a
 # net's tree from global routes that no longer match the wires (RSZ-0074). repair_design stays out: it counts antenna
 # diodes as fanout and split the reset and scan enable trees with weak buffers that the new wires then made slow.
 # Every net whose pins changed or moved loses its wires, and the router then routes those nets again and leaves the
 # rest as they are.
-proc repair_routed_timing {route_args} {
+proc repair_routed {route_args repair_timing violators} {
     set block [ord::get_db_block]
     set before [wiring_signatures]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
-        -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    if {$repair_timing} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+            -skip_gate_cloning -verbose
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    }
+    buffer_violating_nets $violators
     detailed_placement
     set touched 0
     dict for {name pins} [wiring_signatures] {
