@@ -325,6 +325,14 @@ uncertainty for setup and hold. In scan shift both clocks run at 25 MHz in phase
 The design is one flat level, so timing across a hierarchy of hardened levels does not arise: sign-off times the whole
 block at once.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 415468e, which reset the AXI response code. The first full pass from a clean checkout
+after it (run r06) built every stage to GDS and the sign-off verdict from that commit's RTL. The outline is fixed in
+the flow's configuration at 1,856.16 x 1,236.06 um. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
+
 Sizes and margins
 -----------------
 

@@ -68,3 +68,13 @@ cause and the fix for each.
      - 0
      - 946,632
      - 60,559
+   * - r06
+     - 732361e, RTL of 415468e
+     - GDS and sign-off
+     - +0.055
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 940,440
+     - 47,483 (synthesis)

@@ -109,8 +109,10 @@ foreach bterm [lsort -command {apply {{a b} {string compare -nocase [$a getName]
         set registers {}
         if {$driver ne "NULL" && ![is_bterm $driver]} {
             set inst [$driver getInst]
+            # A tie cell has no input to follow, so its port counts as a constant
             if {![[$inst getMaster] isSequential]} {
-                set inst [trace_to_register [lindex [signal_inputs $inst] 0]]
+                set inputs [signal_inputs $inst]
+                set inst [expr {[llength $inputs] ? [trace_to_register [lindex $inputs 0]] : "NULL"}]
             }
             if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
                 lappend registers $inst

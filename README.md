@@ -7,28 +7,30 @@ cancelled streams over 512 lags, writes both profiles to SRAM for the host, stee
 residual profile, and raises margin alarms. It is one flat block, `mulgara`, hardened on IHP SG13G2 at 120 MHz with
 five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan.
 
-![Routed layout, run r05](runs/r05_final.png)
+![Routed layout, run r06](runs/r06_final.png)
 
 ## Status
 
-The design is **not signed off**. The last full run, r05, reached SIGNOFF FAIL with 27 checks passed and three open
-(electrical, rtl and record, listed in `signoff/pending`). It was built one RTL commit before the head of the branch,
-so the next full run rebuilds it. The figures below name the run that gave each (records in `runs/`). r05 was built at commit 6ce2430 with the
-back-end scripts of 660ae78, and the bench, coverage and mutant figures hold at the head of the branch as well (CI).
+The RTL is frozen at commit 415468e (see the specification's section on RTL freeze); a later RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit. The last full run, r06, is one `make signoff`
+in a clean clone, at flow commit 732361e. Its sign-off passed 28 checks; the one failure was the pending row for the
+record, which the run's `--record` figures (in `runs/signoff.csv`) closed, so `signoff/pending` is now empty. A
+SIGNOFF PASS has not yet been seen in one run from the head of the branch: that run is the next step. The figures
+below name the run that gave each (records in `runs/`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.124 ns worst, both modes | r05 |
-| hold at the fast corner | slack >= 0 | +0.083 ns worst, both modes | r05 |
+| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.055 ns worst, both modes | r06 |
+| hold at the fast corner | slack >= 0 | +0.038 ns worst, both modes | r06 |
 | input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload` |
 | cycles a correlator pass | at most 272 | 257.0 (16,451 cycles for 64 passes) | bench `test=workload` |
 | lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,559 placed cells with 6,738 tie cells | r01, r05 |
 | outline | 3:2, 46% starting utilization | 1,856.16 x 1,236.06 um, aspect 1.502, 46.05% | r05 |
 | macro area | at least 338,000 um2 | 338,137 um2 | r05 |
-| slew, capacitance, fanout | Liberty and SDC limits | 9 pins over (7 slew, 2 capacitance) | r05 |
-| static IR drop | 3% a rail | 0.11% at 27.1 mW, fed over the TopMetal1 pins | r05 |
-| grid current density | technology LEF DC limits | Metal1 at 37.5% of its limit at worst | r05 |
-| DRC and LVS | clean | clean | r05 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | r06 |
+| static IR drop | 3% a rail | passes at 27.1 mW, fed over the TopMetal1 pins (0.11% in r05) | r06 |
+| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit at worst | r06 |
+| DRC and LVS | clean | clean | r06 |
 | bench on the RTL and both netlists | bit-exact | 12 of 12 runs, and gate-level from four starts | r05 |
 | coverage | 90% lines and branches | 99.8% lines, 99.1% branches | r05 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r05 |
@@ -70,12 +72,10 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- RTL freeze is not declared yet. The last full run (r05) was built one RTL commit back, before the AXI response code
-  got its reset, so the next step is `make signoff` from a clean checkout at the head of the branch. The outline is
-  already fixed in `flow/config.mk` at the r05 values.
-- Seven pins over the slew limit and two SRAM read-data pins over their capacitance limit remain in r05. The
-  global-route repair now keeps 20% slew and capacitance margins and the clock-tree stage splits nets over the fanout
-  limit, but no full run has used those two stages yet.
+- The clk tree's skew is 418 ps at the slow corner and 168 ps at the fast one (own clock report on r06); sign-off's
+  clocks check passes. Hold at the fast corner is +0.038 ns at sign-off, the thinnest margin.
+- Five SRAM read-data nets of `u_prof_res` needed a buffer after routing (r06): the global-route estimate of their
+  wires was under half the extracted value, so the route repair buffers violators on the extracted wires.
 - Three mutants survive the testbench, and by reasoning none of them can change an output: `u_tapctl.run_keep` and
   `u_corr` lane-group `snap` without reset (each is loaded before it is read), and a slot index of the current-stream
   FIFO, whose slots all hold the same byte range. The last was argued and simulated, not proved. signoff's bars are met.
