@@ -61,4 +61,12 @@ all 8 chains (877 and 878 flops each) and failed on the broken copy, the current
 and failed on their bad inputs. The clock report stopped at ``s_axi_bresp[0]``, which a tie cell drives; the script
 was fixed and run again on this database.
 
+With the pending list empty and the figures committed (commit 397ffa0), ``signoff run signoff/mulgara.toml`` from
+the repository, on this run's database, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2110 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mulgara: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 .. image:: r06_final.png

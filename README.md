@@ -14,8 +14,10 @@ five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan.
 The RTL is frozen at commit 415468e (see the specification's section on RTL freeze); a later RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit. The last full run, r06, is one `make signoff`
 in a clean clone, at flow commit 732361e. Its sign-off passed 28 checks; the one failure was the pending row for the
-record, which the run's `--record` figures (in `runs/signoff.csv`) closed, so `signoff/pending` is now empty. A
-SIGNOFF PASS has not yet been seen in one run from the head of the branch: that run is the next step. The figures
+record, which the run's `--record` figures (in `runs/signoff.csv`) closed, so `signoff/pending` is now empty. Then
+`signoff run signoff/mulgara.toml` from this commit's configuration, on r06's database, gave **SIGNOFF PASS mulgara:
+30 passed** (lock and record included). No fresh clone has yet run `make signoff` from this commit itself; it differs
+from r06's commit only in documents, `signoff/pending`, `runs/` and the clock report script. The figures
 below name the run that gave each (records in `runs/`).
 
 | target (specification) | limit | measured | run |
