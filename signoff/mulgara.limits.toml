@@ -95,3 +95,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# outline fixed at RTL freeze: 1,856.16 x 1,236.06 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2292000
+max = 2296700
