@@ -83,56 +83,121 @@ the reduction network writes that SRAM.
 Register map
 ------------
 
-All registers are 32 bits wide. Bits not listed read as zero and ignore writes. RW fields are reset by ``rst_n`` to
-the values shown. W1C bits are cleared by writing 1.
+All registers are 32 bits wide, and the bits column gives each field's width. Bits not listed read as zero and ignore
+writes. Every field is reset by ``rst_n`` to the value shown, except ``STATUS.CORE_RESET`` (below). W1C bits are
+cleared by writing 1. RAZ/WI addresses read as zero and ignore writes, with OKAY. No read has a side effect.
 
-=======  ==============  ======  =============  ======  =================================================================
-offset   register        bits    field          access  function
-=======  ==============  ======  =============  ======  =================================================================
-0x000    CTRL            0       CANCEL         RW, 1   subtract the estimate
-                         1       ADAPT          RW, 1   let tap control update the taps
-                         2       HOLD           RW, 0   skip profile writes from the next run on
-0x004    QSHIFT          3:0     SHIFT          RW, 11  quantizer shift for both 4-bit streams
-0x008    MU              3:0     MU             RW, 1   tap step of 2^-MU
-0x00C    MIN_LAG         8:0     MIN_LAG        RW, 4   smallest lag that can be a peak (0 acts as 1)
-0x010    KEEP            7:0     KEEP           RW, 96  a free lag takes a tap when mag x 256 >= P x KEEP
-0x014    ALARM_RAW       7:0     THRESHOLD      RW, 96  raw alarm when mag x 256 >= P x THRESHOLD
-0x018    ALARM_RES       7:0     THRESHOLD      RW, 96  residual alarm when mag x 256 >= P x THRESHOLD
-0x01C    POWER_FLOOR     15:0    FLOOR          RW, 1   runs with residual power below max(FLOOR, 1) leave taps and alarms
-0x020    IRQ_ENABLE      2:0     DONE, ALARM,   RW, 0   bit 0 DONE, bit 1 ALARM, bit 2 OVERRUN
-                                 OVERRUN
-0x024    IRQ_STATUS      2:0     DONE, ALARM,   W1C, 0  set by profile done, by an alarm change and by an overrun
-                                 OVERRUN
-0x028    STATUS          0       ALARM_RAW      RO      state of ``alarm_raw``
-                         1       ALARM_RES      RO      state of ``alarm_residual``
-                         2       BUSY           RO      a run is busy
-                         3       HOLD_ACTIVE    RO      the hold value captured at the last run's start
-                         4       PROF_VALID     RO      the profile SRAMs hold a complete profile
-                         8       CORE_RESET     W1C, 1  the core has been in reset since this bit was last cleared
-0x02C    PROF_COUNT      15:0    COUNT          RO      runs whose profiles were written completely, wrapping
-0x030    RUN_COUNT       15:0    COUNT          RO      runs started, wrapping
-0x034    TAP_COUNT       15:0    COUNT          RO      tap copies into the active bank, wrapping
-0x038    RAW_POWER       15:0    POWER          RO      zero-lag power of the raw path, last run
-0x03C    RES_POWER       15:0    POWER          RO      zero-lag power of the residual path, last run
-0x040    RAW_PEAK        25:17   LAG            RO      raw block peak of the last run
-                         16:0    MAG            RO
-0x044    RES_PEAK        25:17   LAG            RO      residual block peak of the last run
-                         16:0    MAG            RO
-0x07C    CAPABILITY      7:0     LANES          RO      number of correlator lanes
-                         15:8    TAPS           RO      number of taps, 16
-0x100    TAP_DELAY[t]    8:0     DELAY          RO      active delay of tap t, at 0x100 + 8t, t = 0 to 15
-0x104    TAP_COEF[t]     31:16   RE             RO      active coefficient of tap t, Q1.15, at 0x104 + 8t
-                         15:0    IM             RO
-0x200    PEAK[i]         25:17   LAG            RO      entry i of the last run's residual peak list, at 0x200 + 4i,
-                         16:0    MAG            RO      strongest first, zero where the list is shorter
-0x1000   RAW_PROFILE[k]  31:16   RE             RO      raw profile word of lag k, at 0x1000 + 4k, k = 0 to 511
-                         15:0    IM             RO
-0x1800   RES_PROFILE[k]  31:16   RE             RO      residual profile word of lag k, at 0x1800 + 4k
-                         15:0    IM             RO
-=======  ==============  ======  =============  ======  =================================================================
+=======  ==============  =====  ===========  ======  =====  ============================================================
+offset   register        bits   field        access  reset  function
+=======  ==============  =====  ===========  ======  =====  ============================================================
+0x000    CTRL            0      CANCEL       RW      1      subtract the estimate
+0x000                    1      ADAPT        RW      1      let tap control update the taps
+0x000                    2      HOLD         RW      0      skip profile writes from the next run on
+0x004    QSHIFT          3:0    SHIFT        RW      11     quantizer shift for both 4-bit streams
+0x008    MU              3:0    MU           RW      1      tap step of 2^-MU
+0x00C    MIN_LAG         8:0    MIN_LAG      RW      4      smallest lag that can be a peak (0 acts as 1)
+0x010    KEEP            7:0    KEEP         RW      96     a free lag takes a tap when mag x 256 >= P x KEEP
+0x014    ALARM_RAW       7:0    THRESHOLD    RW      96     raw alarm when mag x 256 >= P x THRESHOLD
+0x018    ALARM_RES       7:0    THRESHOLD    RW      96     residual alarm when mag x 256 >= P x THRESHOLD
+0x01C    POWER_FLOOR     15:0   FLOOR        RW      1      runs with residual power below max(FLOOR, 1) leave taps and
+                                                            alarms
+0x020    IRQ_ENABLE      0      DONE         RW      0      let ``IRQ_STATUS.DONE`` raise ``irq``
+0x020                    1      ALARM        RW      0      let ``IRQ_STATUS.ALARM`` raise ``irq``
+0x020                    2      OVERRUN      RW      0      let ``IRQ_STATUS.OVERRUN`` raise ``irq``
+0x024    IRQ_STATUS      0      DONE         W1C     0      set by profile done
+0x024                    1      ALARM        W1C     0      set by a change of either alarm
+0x024                    2      OVERRUN      W1C     0      set by an overrun
+0x028    STATUS          0      ALARM_RAW    RO      0      state of ``alarm_raw``
+0x028                    1      ALARM_RES    RO      0      state of ``alarm_residual``
+0x028                    2      BUSY         RO      0      a run is busy
+0x028                    3      HOLD_ACTIVE  RO      0      the hold value captured at the last run's start
+0x028                    4      PROF_VALID   RO      0      the profile SRAMs hold a complete profile
+0x028                    8      CORE_RESET   W1C     1      the core has been in reset since this bit was last cleared
+0x02C    PROF_COUNT      15:0   COUNT        RO      0      runs whose profiles were written completely, wrapping
+0x030    RUN_COUNT       15:0   COUNT        RO      0      runs started, wrapping
+0x034    TAP_COUNT       15:0   COUNT        RO      0      tap copies into the active bank, wrapping
+0x038    RAW_POWER       15:0   POWER        RO      0      zero-lag power P of the raw path, last run, 0 to 32,768
+0x03C    RES_POWER       15:0   POWER        RO      0      zero-lag power P of the residual path, last run, 0 to 32,768
+0x040    RAW_PEAK        25:17  LAG          RO      0      lag of the raw block peak of the last run, 0 if it had none
+0x040                    16:0   MAG          RO      0      magnitude ``|v.re| + |v.im|`` of that peak, 0 if none
+0x044    RES_PEAK        25:17  LAG          RO      0      lag of the residual block peak of the last run, 0 if none
+0x044                    16:0   MAG          RO      0      magnitude of that peak
+0x048    reserved        31:0                RAZ/WI  0      0x048 to 0x078
+0x07C    CAPABILITY      7:0    LANES        RO      16     number of correlator lanes, 16 by default and 32 in a
+                                                            32-lane build
+0x07C                    15:8   TAPS         RO      16     number of taps
+0x080    reserved        31:0                RAZ/WI  0      0x080 to 0x0FC
+0x100    TAP_DELAY[t]    8:0    DELAY        RO      0      active delay of tap t, 0 for an unused tap, at 0x100 + 8t,
+                                                            t = 0 to 15
+0x104    TAP_COEF[t]     31:16  RE           RO      0      real part of the active coefficient of tap t, Q1.15, at
+                                                            0x104 + 8t, t = 0 to 15
+0x104                    15:0   IM           RO      0      imaginary part of that coefficient, Q1.15
+0x180    reserved        31:0                RAZ/WI  0      0x180 to 0x1FC
+0x200    PEAK[i]         25:17  LAG          RO      0      lag of entry i of the last run's residual peak list, at
+                                                            0x200 + 4i, i = 0 to 15, strongest first
+0x200                    16:0   MAG          RO      0      magnitude of entry i, both fields 0 where the list is
+                                                            shorter
+0x240    reserved        31:0                RAZ/WI  0      0x240 to 0xFFC
+0x1000   RAW_PROFILE[k]  31:16  RE           RO      0      rhe(v.re, 2) of raw lag k, two's complement, at 0x1000 + 4k,
+                                                            k = 0 to 511
+0x1000                   15:0   IM           RO      0      rhe(v.im, 2) of raw lag k, two's complement
+0x1800   RES_PROFILE[k]  31:16  RE           RO      0      rhe(v.re, 2) of residual lag k, at 0x1800 + 4k, k = 0 to 511
+0x1800                   15:0   IM           RO      0      rhe(v.im, 2) of residual lag k
+=======  ==============  =====  ===========  ======  =====  ============================================================
 
 ``CORE_RESET`` lives in the AXI slave and is reset to 1 by ``aresetn``. A write of 1 clears it only while the core is
 out of reset. The other bits of ``STATUS`` and every other register live in the register file.
+
+The reset word of each register, the moment at which a write takes effect, and what changes a register without a
+write are as follows. No write is refused while a run is busy.
+
+==============  ==========  ============================================  ==============================================
+register        reset word  a write                                       changes without a write
+==============  ==========  ============================================  ==============================================
+CTRL            0x00000003  ``CANCEL`` applies from the next sample that  never
+                            reaches the subtract. ``ADAPT`` and ``HOLD``
+                            are captured at the next run's start.
+QSHIFT          0x0000000B  applies from the next sample that reaches     never
+                            either quantizer
+MU              0x00000001  captured at the next run's start              never
+MIN_LAG         0x00000004  captured at the next run's start              never
+KEEP            0x00000060  captured at the next run's start              never
+ALARM_RAW       0x00000060  captured at the next run's start              never
+ALARM_RES       0x00000060  captured at the next run's start              never
+POWER_FLOOR     0x00000001  captured at the next run's start              never
+IRQ_ENABLE      0x00000000  ``irq`` follows one ``clk`` cycle later       never
+IRQ_STATUS      0x00000000  A 1 clears its bit if the strobe of byte 0    Every profile done sets ``DONE``, also in a
+                            is set. ``irq`` follows one ``clk`` cycle     held run. A change of either alarm when a run
+                            later.                                        is done sets ``ALARM``. An overrun sets
+                                                                          ``OVERRUN``. An event in the cycle of a clear
+                                                                          wins.
+STATUS          0x00000100  A 1 in bit 8 clears ``CORE_RESET`` if the     ``BUSY`` rises and ``HOLD_ACTIVE`` takes
+                            strobe of byte 1 is set and the core is out   ``CTRL.HOLD`` when a run starts. ``BUSY``
+                            of reset. The other bits ignore writes.       falls, and the alarms may change, when the run
+                                                                          is done. ``PROF_VALID`` is set by the first
+                                                                          complete profile. Either reset sets
+                                                                          ``CORE_RESET``.
+PROF_COUNT      0x00000000  ignored                                       increments at the profile done of a run that
+                                                                          wrote its profiles
+RUN_COUNT       0x00000000  ignored                                       increments when a run starts
+TAP_COUNT       0x00000000  ignored                                       increments at each tap copy, which comes at
+                                                                          the start of the first run after a run that
+                                                                          updated the taps
+RAW_POWER       0x00000000  ignored                                       loaded when the run is done
+RES_POWER       0x00000000  ignored                                       loaded when the run is done
+RAW_PEAK        0x00000000  ignored                                       loaded when the run is done
+RES_PEAK        0x00000000  ignored                                       loaded when the run is done
+CAPABILITY      0x00001010  ignored                                       never, and 0x00001020 in a 32-lane build
+TAP_DELAY[t]    0x00000000  ignored                                       loaded at a tap copy, at E3 of the last sample
+                                                                          of a block whose end starts a run
+TAP_COEF[t]     0x00000000  ignored                                       loaded at a tap copy, as ``TAP_DELAY``
+PEAK[i]         0x00000000  ignored                                       loaded when the run is done
+RAW_PROFILE[k]  0x00000000  ignored                                       written pass by pass during a run that
+                                                                          captured ``HOLD`` as 0, and read as zero while
+                                                                          ``STATUS.PROF_VALID`` is 0
+RES_PROFILE[k]  0x00000000  ignored                                       as ``RAW_PROFILE``
+reserved        0x00000000  ignored                                       never
+==============  ==========  ============================================  ==============================================
 
 Profiles and the read window
 ----------------------------
