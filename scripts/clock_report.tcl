@@ -66,6 +66,206 @@ foreach first $clocks {
     }
 }
 
+# Classify each clock sink by what stands between it and its port
+# The class names the first clock gate above the sink, and notes a branch whose buffer was cloned to meet the fanout
+# limit, since each clone is a leaf that the tree builder did not balance.
+proc sink_class {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return "sram"
+    }
+    if {[string match scan_lockup_* [$inst getName]]} {
+        return "lockup latch"
+    }
+    set gate ""
+    set split 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [is_bterm $driver]} break
+        set driver_inst [$driver getInst]
+        if {[string match clock_split_* [$driver_inst getName]]} {
+            set split 1
+        }
+        if {[is_clock_gate [$driver_inst getMaster]]} {
+            if {$gate eq ""} {
+                set gate [$driver_inst getName]
+            }
+            set net [[$driver_inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $driver_inst]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    set class [expr {$gate eq "" ? "free register" : "gated register"}]
+    if {$split} {
+        append class ", split leaf"
+    }
+    return $class
+}
+
+# Read the latest rising clock arrival at a pin for each clock and corner
+proc pin_clock_arrivals {pin_name} {
+    set found {}
+    set pin [get_pins $pin_name]
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+            dict set found $clock $corner [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Gather every sink: registers, latches, clock gates' own pins aside, and the SRAM clock pins
+set sinks {}
+dict for {key items} $arrivals {
+    lassign $key clock corner
+    foreach item $items {
+        lassign $item name arrival
+        dict set sinks $name $clock $corner $arrival
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set root [trace_to_port $iterm]
+        if {$root ni $clocks} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        dict for {clock by_corner} [pin_clock_arrivals $name] {
+            dict for {corner arrival} $by_corner {
+                dict set sinks $name $clock $corner $arrival
+            }
+        }
+    }
+}
+
+# Break each tree down by sink class, and by clock gate
+set classes {}
+set gates {}
+dict for {name by_clock} $sinks {
+    set inst [$block findInst [file dirname $name]]
+    set iterm [$inst findITerm [file tail $name]]
+    set class [sink_class $iterm]
+    dict for {clock by_corner} $by_clock {
+        dict for {corner arrival} $by_corner {
+            dict lappend classes [list $clock $class] $corner $arrival
+        }
+    }
+}
+puts ""
+puts [format "%-6s %-28s %-6s %6s %9s %9s %9s %9s" clock class corner sinks min_ps mean_ps max_ps spread_ps]
+foreach key [lsort [dict keys $classes]] {
+    lassign $key clock class
+    set by_corner {}
+    foreach {corner arrival} [dict get $classes $key] {
+        dict lappend by_corner $corner $arrival
+    }
+    foreach corner $corners {
+        if {![dict exists $by_corner $corner]} continue
+        set values [dict get $by_corner $corner]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "%-6s %-28s %-6s %6d %9s %9s %9s %9s" $clock $class $corner [llength $values] [ps $low] \
+            [ps [mean_of $values]] [ps $high] [ps [expr {$high - $low}]]]
+    }
+}
+
+# List the SRAM clock pins and lockup latches one by one
+puts ""
+puts [format "%-44s %-6s %-6s %9s %14s" "sink" clock corner arrival_ps mean_offset_ps]
+dict for {name by_clock} [lsort -stride 2 -index 0 $sinks] {
+    set inst [$block findInst [file dirname $name]]
+    set class [sink_class [$inst findITerm [file tail $name]]]
+    if {$class ni {sram "lockup latch"}} continue
+    dict for {clock by_corner} $by_clock {
+        foreach corner $corners {
+            set arrival [dict get $by_corner $corner]
+            puts [format "%-44s %-6s %-6s %9s %14s" $name $clock $corner [ps $arrival] \
+                [ps [expr {$arrival - [dict get $means $clock $corner]}]]]
+        }
+    }
+}
+
+# Mean arrival behind each clock gate, against its tree's mean
+puts ""
+puts [format "%-44s %-6s %-6s %6s %14s" "clock gate" clock corner sinks mean_offset_ps]
+set gated {}
+dict for {name by_clock} $sinks {
+    set inst [$block findInst [file dirname $name]]
+    set iterm [$inst findITerm [file tail $name]]
+    set gate_inst [clock_gate_above $iterm]
+    set gate [expr {$gate_inst eq "NULL" ? "" : [$gate_inst getName]}]
+    if {$gate eq ""} continue
+    dict for {clock by_corner} $by_clock {
+        dict for {corner arrival} $by_corner {
+            dict lappend gated [list $gate $clock $corner] $arrival
+        }
+    }
+}
+foreach key [lsort [dict keys $gated]] {
+    lassign $key gate clock corner
+    set values [dict get $gated $key]
+    puts [format "%-44s %-6s %-6s %6d %14s" $gate $clock $corner [llength $values] \
+        [ps [expr {[mean_of $values] - [dict get $means $clock $corner]}]]]
+}
+
+# Local skew on the worst paths
+# Local skew is the capture clock's arrival at the end register less the launch clock's at the start register, so a
+# positive figure helps setup and hurts hold.
+proc clock_pin_of {pin_name} {
+    set inst [file dirname $pin_name]
+    foreach candidate {CLK GATE_N GATE A_CLK B_CLK} {
+        if {[llength [get_pins -quiet $inst/$candidate]]} {
+            return $inst/$candidate
+        }
+    }
+    return ""
+}
+
+proc corner_arrival {pin_name corner} {
+    dict for {clock by_corner} [pin_clock_arrivals $pin_name] {
+        if {[dict exists $by_corner $corner]} {
+            return [dict get $by_corner $corner]
+        }
+    }
+    return ""
+}
+
+# Hold the scan controls low, as the functional mode does
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+foreach {check corner} {max slow min fast} {
+    puts ""
+    puts [format "worst %s paths at the %s corner" [expr {$check eq "max" ? "setup" : "hold"}] $corner]
+    puts [format "%9s %9s %9s %9s  %s" slack_ps launch_ps capture_ps skew_ps "start -> end"]
+    set path_ends [find_timing_paths -path_delay $check -scenes $corner -group_path_count 10 \
+        -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end [lrange $path_ends 0 9] {
+        set start [get_full_name [[[$path_end path] start_path] pin]]
+        set end [get_full_name [$path_end pin]]
+        set launch_pin [clock_pin_of $start]
+        set capture_pin [clock_pin_of $end]
+        set launch ""
+        set capture ""
+        if {$launch_pin ne ""} {
+            set launch [corner_arrival $launch_pin $corner]
+        }
+        if {$capture_pin ne ""} {
+            set capture [corner_arrival $capture_pin $corner]
+        }
+        set skew [expr {$launch ne "" && $capture ne "" ? [ps [expr {$capture - $launch}]] : "port"}]
+        puts [format "%9s %9s %9s %9s  %s -> %s" [ps [$path_end slack]] \
+            [expr {$launch eq "" ? "port" : [ps $launch]}] [expr {$capture eq "" ? "port" : [ps $capture]}] \
+            $skew $start $end]
+    }
+}
+
 # Find the register behind or before each port
 # Only buffers and inverters may stand between a port and its register. A port that meets other logic first is listed
 # as such.

@@ -106,6 +106,27 @@ proc trace_to_port {iterm {through_gates 1}} {
 
 # Trace a pin back to the register that drives it
 # Only buffers and inverters may stand between. The result is the driving instance, or NULL.
+# Find the first clock gate above a clock pin, through buffers and inverters
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [is_bterm $driver]} {
+            return "NULL"
+        }
+        set inst [$driver getInst]
+        if {[is_clock_gate [$inst getMaster]]} {
+            return $inst
+        }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1} {
+            return "NULL"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return "NULL"
+}
+
 proc trace_to_register {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

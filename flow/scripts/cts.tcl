@@ -113,22 +113,46 @@ for {set pass 0} {$pass < 10} {incr pass} {
 puts "cts: $clones clock buffers cloned to hold every clock net within $limit loads"
 
 # Hang each SRAM on the nearest leaf of its register tree
-# A leaf here is a net that drives register clock pins from a tree buffer, behind no clock gate, and has room below
-# the fanout limit.
+# A leaf here is a net that drives register clock pins from a tree buffer, behind no clock gate, with room below the
+# fanout limit, and whose registers the slow corner clocks within 40 ps of their tree's mean. A net that feeds a clock
+# gate is no leaf, because the gate's own tree still lies below it: an SRAM hung there was clocked 840 ps early.
+estimate_parasitics -placement
+set register_arrival {}
+set tree_mean {}
+dict for {key items} [register_clock_arrivals] {
+    lassign $key clock corner
+    if {$corner ne "slow"} continue
+    dict set tree_mean $clock [mean_of [lmap item $items {lindex $item 1}]]
+    foreach item $items {
+        dict set register_arrival {*}$item
+    }
+}
 set leaves {}
 foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [is_bterm $driver]} continue
     set sinks 0
+    set gates 0
     foreach iterm [$net getITerms] {
-        set sink [expr {[[$iterm getMTerm] getName] in {CLK GATE_N}}]
-        if {$sink && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![$master isSequential]} continue
+        if {[is_clock_gate $master]} {
+            incr gates
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
             incr sinks
         }
     }
-    if {!$sinks} continue
+    if {!$sinks || $gates} continue
     set root [trace_to_port [lindex [$net getITerms] 0] 0]
     if {$root ni $clock_ports} continue
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $register_arrival $pin]} {
+            lappend arrivals [dict get $register_arrival $pin]
+        }
+    }
+    if {![llength $arrivals] || abs([mean_of $arrivals] - [dict get $tree_mean $root]) > 40e-12} continue
     dict lappend leaves $root [list $net [llength [$net getITerms]] [inst_center [$driver getInst]]]
 }
 foreach item $macro_clocks {
@@ -154,6 +178,105 @@ foreach item $macro_clocks {
         [$best getName] [micron $best_distance]]
 }
 estimate_parasitics -placement
+
+# Balance each gated branch against its tree
+# The tree builder pads the way to a clock gate with delay buffers in coarse steps, which left the registers behind
+# some gates over 100 ps off their tree's mean. A late gate loses the buffer that feeds it alone, and an early gate
+# gets one more, for as long as that brings its registers nearer the mean over both corners.
+proc gate_offsets {} {
+    set block [ord::get_db_block]
+    set offsets {}
+    dict for {key items} [register_clock_arrivals] {
+        lassign $key clock corner
+        set mean [mean_of [lmap item $items {lindex $item 1}]]
+        set by_gate {}
+        foreach item $items {
+            lassign $item name arrival
+            set inst [$block findInst [file dirname $name]]
+            set gate [clock_gate_above [$inst findITerm [file tail $name]]]
+            if {$gate ne "NULL"} {
+                dict lappend by_gate [$gate getName] $arrival
+            }
+        }
+        dict for {gate values} $by_gate {
+            dict set offsets $gate $corner [expr {[mean_of $values] - $mean}]
+        }
+    }
+    return $offsets
+}
+
+proc offset_cost {offsets gate} {
+    set cost 0.0
+    dict for {corner offset} [dict get $offsets $gate] {
+        set cost [expr {$cost + abs($offset)}]
+    }
+    return $cost
+}
+
+proc delay_clock_pin {iterm master_name name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [find_master $master_name] $name]
+    lassign [inst_center [$iterm getInst]] x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType [$net getSigType]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
+proc feeding_buffer {iterm} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_bterm $driver] || [llength [$net getITerms]] != 2} {
+        return "NULL"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [llength [signal_inputs $inst]] != 1 || [$inst findITerm A] eq "NULL"} {
+        return "NULL"
+    }
+    return $inst
+}
+
+set offsets [gate_offsets]
+set added 0
+foreach gate [lsort [dict keys $offsets]] {
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    for {set step 0} {$step < 3} {incr step} {
+        set before [dict get $offsets $gate]
+        set late [expr {[tcl::mathop::+ {*}[dict values $before]] > 0}]
+        if {$late} {
+            set buffer [feeding_buffer $clock_pin]
+            if {$buffer eq "NULL"} break
+            set master_name [[$buffer getMaster] getName]
+            unbuffer_net $buffer
+        } else {
+            set buffer [delay_clock_pin $clock_pin $::env(CTS_BALANCE_CELL) "clock_gate_delay_$added"]
+            incr added
+        }
+        estimate_parasitics -placement
+        set trial [gate_offsets]
+        if {[offset_cost $trial $gate] >= [offset_cost $offsets $gate]} {
+            if {$late} {
+                delay_clock_pin $clock_pin $master_name "clock_gate_delay_$added"
+                incr added
+            } else {
+                unbuffer_net $buffer
+            }
+            estimate_parasitics -placement
+            break
+        }
+        set offsets $trial
+        puts [format "cts: %s one buffer %s, registers now %s ps off the mean" $gate \
+            [expr {$late ? "fewer" : "more"}] \
+            [join [lmap {corner offset} [dict get $offsets $gate] {format "%s %+.0f" $corner [expr {$offset * 1e12}]}] ", "]]
+    }
+}
 
 # Balance the trees against each other
 # clk and aclk come from one source and are timed as synchronous, so the earlier tree gets a chain of buffers at its
