@@ -9,6 +9,7 @@ FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 include flow/backend.mk
 include tb/bench.mk
+include flow/booth.mk
 
 SIGNOFF = signoff run signoff/mulgara.toml -j $(THREADS)
 CHECK_LOG = build/checks
