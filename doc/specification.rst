@@ -7,7 +7,7 @@ measures the echo that is left. It does this with two autocorrelation profiles o
 one of the cancelled output, and uses the residual profile to steer its 16 canceller taps. The raw profile tells you
 how much isolation the antennas give, and the residual profile tells you how much the canceller adds.
 
-The block is hardened as one flat level, ``mulgara``, on IHP SG13G2 at 120 MHz. It holds about 33,000 placed cells
+The block is hardened as one flat level, ``mulgara``, on IHP SG13G2 at 120 MHz. It holds about 60,000 placed cells
 and five single-port SRAMs. The ports, the register map and the outcome of every conflict that software or the
 neighbouring blocks can cause are in the interface document. This document describes the function bit by bit, the
 pipeline, the floorplan and the clocking, and derives the main sizes and margins.
@@ -354,6 +354,54 @@ estimate width                         16 x 2^31 = 2^35 plus rx x 2^15, so 37 bi
 macro area                             three 512 x 32 at 79,720 um2 and two 256 x 32 at 49,489 um2, 338,137 um2
 outline                                (cell area + macro area) / 0.46, at width : height = 3 : 2
 =====================================  ==================================================================================
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 33,000 placed cells, and the plan sets ``LANES`` to the count that comes nearest. At
+16 lanes, the lowest count accepted, the block synthesizes to 47,483 standard cells and places about 60,000. The
+tables give the figures of run r07 (flow of commit 09fe52f, RTL of 415468e), from the synthesis unit report and the
+final cell count that ``finish.tcl`` writes.
+
+===============================================  =============  =========  ===========================================
+unit (instance)                                  planned cells  synthesis  of which
+===============================================  =============  =========  ===========================================
+front end (``u_front``)                          800            1,866      170 flops, four quantizers, two rounders
+canceller (``u_canc``)                           5,000          17,874     four Booth multipliers of 3,361 each
+correlator without reduction (``u_corr``)        16,600         15,655     two lane groups of 6,468 each
+reduction network (``u_reduction``)              12,000         2,540      458 flops
+tap and alarm control (``u_tapctl``)             3,000          6,373      2,552 flops, 1,060 of them in the peak list
+AXI slave and registers (``u_axi``, ``u_regs``)  1,600          3,127      336 flops
+resets, SRAM wrappers and top                                   48
+total                                            39,000         47,483     7,019 flops and 12 clock gates
+===============================================  =============  =========  ===========================================
+
+The plan's 39,000 is for 32 lanes. The largest gaps are the canceller and tap control. Each Booth multiplier keeps its
+seven carry-save adders as modules, so the constant bits of the shifted rows and the sign row never reach them, and
+ABC's area script rebuilds their three-input XORs from NAND gates. Synthesized alone with the adders flattened, a
+multiplier takes 1,357 cells instead of 3,361 (the Booth synthesis record in ``runs/``). Tap control holds the 16-entry
+peak list and both tap banks as registers.
+
+Placement then changes the count as follows.
+
+=====================================  =========  =====================================================================
+kind                                   cells      cause
+=====================================  =========  =====================================================================
+synthesized logic                      38,495     ABC's 1,871 buffers are removed at the floorplan
+scan flip-flops                        7,019      every flop is replaced one for one by ``sg13g2_sdfrbpq``
+clock gates and lockup latch           13
+tie cells                              6,774      each flop without a reset gets a tie-high on ``RESET_B``, because
+                                                  every flop of the kit has one, and constant inputs get tie cells
+clock tree buffers                     1,966      the trees of ``clk`` and ``aclk``, their dummy loads and delay steps
+hold buffers                           1,389      fast-corner hold repair on functional and scan shift paths
+repair buffers                         4,484      slew, capacitance, fanout and setup repair
+antenna diodes                         50
+total placed, filler aside             60,190
+=====================================  =========  =====================================================================
+
+The count is therefore above the estimate for three reasons: the multipliers map to twice their size, the kit's
+reset-only flops bring a tie cell for each register without a reset, and the clock tree and repair add 13% to the
+synthesized cells. No function has been added or removed to move the count.
 
 Verification
 ------------

@@ -15,9 +15,7 @@ What was run
 ------------
 
 ``flow/booth.mk`` defines ``make booth-synthesis``, which runs ``scripts/booth_synthesis/run.sh`` and writes into
-``build/booth/`` unless ``BOOTH_OUT`` names another folder. Until the top makefile includes it, you run it as::
-
-    make -f Makefile -f flow/booth.mk booth-synthesis
+``build/booth/`` unless ``BOOTH_OUT`` names another folder.
 
 The figures below come from that command on the RTL of commit 415468e, with ``BOOTH_OUT`` pointing outside the checkout,
 since the full flow was running in ``build/``. It takes about 10 s on one thread.
