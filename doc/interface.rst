@@ -73,7 +73,7 @@ toggled, so a master may keep them high and issue requests back to back.
 When a write and a read are both waiting while the slave is idle, the write is taken first.
 
 An address whose two low bits are not zero is answered with SLVERR, and a write there has no effect. A read of an
-unmapped or write-only address returns zero with OKAY. A write to an unmapped or read-only address is ignored with
+unmapped address returns zero with OKAY. A write to an unmapped or read-only address is ignored with
 OKAY. Only the bytes with their strobe set are written. A register write takes effect in the ``clk`` domain before the
 B answer is given, so a read that follows the answer sees it.
 
