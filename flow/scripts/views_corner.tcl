@@ -22,5 +22,34 @@ rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Write the timing model
-write_timing_model -scene $corner -library_name mulgara_$corner -cell_name mulgara $views/mulgara_$corner.lib
-puts "views: wrote $views/mulgara_$corner.lib and $views/mulgara_$corner.spef"
+set library $views/mulgara_$corner.lib
+write_timing_model -scene $corner -library_name mulgara_$corner -cell_name mulgara $library
+
+# Declare the supplies as power pins
+# The model writes each supply as a plain input pin, which a chip flow takes for a signal to be driven, so each is
+# rewritten as a pg_pin of its type, with a voltage map at the corner's nominal voltage.
+set stream [open $library]
+set text [read $stream]
+close $stream
+if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+    error "views: $library has no nominal voltage"
+}
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+    set pattern [format {\n    pin\("%s"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}\n} $name]
+    set pg_pin "\n    pg_pin(\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : \"$name\";\n    }\n"
+    if {[regsub $pattern $text $pg_pin text] != 1} {
+        error "views: supply $name is not one plain pin in $library"
+    }
+    append voltage_maps "  voltage_map ($name, $level);\n"
+}
+regsub {\n  nom_voltage[^\n]*\n} $text "&$voltage_maps" text
+set stream [open $library w]
+puts -nonewline $stream $text
+close $stream
+puts "views: wrote $library and $views/mulgara_$corner.spef"
