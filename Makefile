@@ -8,6 +8,7 @@ FLOW_THREADS ?= $(THREADS)
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views_check.mk
 include tb/bench.mk
 include flow/booth.mk
 
@@ -52,4 +53,5 @@ signoff: views
 signoff-run:
 	$(SIGNOFF) --out build/signoff/mulgara
 
-own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck
+own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
+    check-views test-check-views
