@@ -9,6 +9,7 @@ FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 include flow/backend.mk
 include flow/views_check.mk
+include flow/correlation.mk
 include tb/bench.mk
 include flow/booth.mk
 

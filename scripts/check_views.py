@@ -528,7 +528,7 @@ def read_liberty(path):
 
 # Read the pin order file
 def read_pins(path):
-    lines = [line.split() for line in read_text(path).splitlines() if line.strip()]
+    lines = [line.split() for line in read_text(path).splitlines() if line.strip() and not line.startswith("#")]
     if not lines or lines[0] != ["pin", "edge", "order", "layer", "x_um", "y_um"]:
         raise Unparsed("header is not: pin edge order layer x_um y_um")
     pins = {}

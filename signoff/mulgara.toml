@@ -94,3 +94,8 @@ reason = "AXI4-Lite answers OKAY or SLVERR only, so the low bit of each response
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of one clock domain's segment where a scan chain moves to the other clock"
+
+# hand-off pin order, committed for the chip team
+[[rebuilt]]
+committed = "doc/mulgara.pins"
+built = "build/views/mulgara.pins"

@@ -44,6 +44,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set record [open $views/mulgara.pins w]
+puts $record "# Pin order of mulgara, written by flow/scripts/views.tcl"
 puts $record [format "%-18s %-6s %5s %-8s %10s %10s" pin edge order layer x_um y_um]
 foreach edge {north east south west} {
     set order 0
