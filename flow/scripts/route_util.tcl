@@ -133,9 +133,12 @@ proc repair_routed {route_args repair_timing violators} {
     set block [ord::get_db_block]
     set before [wiring_signatures]
     global_route -start_incremental
+    # Keep every buffer on the routed nets
+    # Removing one makes the resizer rebuild the merged net from global routes that a routed database no longer
+    # holds, and it stops with RSZ-0074.
     if {$repair_timing} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
-            -skip_gate_cloning -verbose
+            -skip_gate_cloning -skip_buffer_removal -verbose
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     }
     buffer_violating_nets $violators
