@@ -66,18 +66,22 @@ for mode in $modes; do
         export CORRELATION_LIBS=${!libraries_name} CORRELATION_DB=$database
         export CORRELATION_SPEF=$views/mulgara_$corner.spef CORRELATION_MODEL=$models/mulgara_$corner.lib
 
-        echo "model correlation: $mode $corner, flat layout"
+        echo "model correlation: $mode $corner, flat layout with and without derates"
         if ! openroad -no_init -no_splash -exit -threads "$threads" "$here/flat.tcl" > "$folder/flat.log" 2>&1; then
             tail -20 "$folder/flat.log"
             echo "model correlation: FAIL, the flat session of $mode $corner stopped, see $folder/flat.log"
             exit 1
         fi
-        echo "model correlation: $mode $corner, timing model"
-        if ! sta -no_init -no_splash -exit -threads "$threads" "$here/model.tcl" > "$folder/model.log" 2>&1; then
-            tail -20 "$folder/model.log"
-            echo "model correlation: FAIL, the model session of $mode $corner stopped, see $folder/model.log"
-            exit 1
-        fi
+        for timing in nominal derated; do
+            echo "model correlation: $mode $corner, timing model, $timing"
+            log=$folder/model_$timing.log
+            if ! CORRELATION_TIMING=$timing sta -no_init -no_splash -exit -threads "$threads" "$here/model.tcl" \
+                > "$log" 2>&1; then
+                tail -20 "$log"
+                echo "model correlation: FAIL, the $timing model session of $mode $corner stopped, see $log"
+                exit 1
+            fi
+        done
     done
 done
 
