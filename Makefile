@@ -55,4 +55,4 @@ signoff-run:
 	$(SIGNOFF) --out build/signoff/mulgara
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
-    check-views test-check-views
+    check-views test-check-views model-correlation test-model-correlation
