@@ -19,7 +19,7 @@ report_corner_timing 5_7_repair_before
 # Repair and route the changed nets
 set problems 0
 set repair_timing [timing_violated]
-set violators [electrical_violators]
+set violators [lsort -unique [concat [electrical_violators] [crowded_macro_outputs]]]
 if {[llength $violators]} {
     puts "route repair: [llength $violators] pins over a slew or capacitance limit: [join $violators {, }]"
 }
@@ -39,6 +39,8 @@ extract_corners $::env(REPORTS_DIR)/5_7_repair
 report_corner_timing 5_7_repair
 set left [electrical_violators]
 puts "route repair: [llength $left] pins over a slew or capacitance limit after repair"
+set crowded [crowded_macro_outputs]
+puts "route repair: [llength $crowded] SRAM outputs above $::env(ROUTE_MACRO_CAP_FF) fF after repair: [join $crowded {, }]"
 if {$problems} {
     error "route repair: the routing is not clean"
 }

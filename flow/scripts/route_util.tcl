@@ -71,6 +71,29 @@ proc electrical_violators {} {
 # Each such net gets a buffer beside its driver, which then drives only that short wire. Repair by resizing cannot
 # serve an SRAM's read data, and the routed wires of a few long nets came out at up to twice their global-route
 # estimate, past any margin at global route. Clock nets belong to the tree and are only listed.
+# List the SRAM output pins whose load comes near their limit
+# Sign-off's extraction read 64.1 fF on a read-data net that the flow's put just under the macros' 64 fF, so these
+# nets are held to a lower figure of their own.
+proc crowded_macro_outputs {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [get_nets -of_objects [get_pins $name]]
+            foreach corner $::env(CORNERS) {
+                set load [sta::Net_capacitance $net [sta::find_scene $corner] max]
+                if {$load > $::env(ROUTE_MACRO_CAP_FF) * 1e-15} {
+                    lappend pins $name
+                    break
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 proc buffer_violating_nets {pins} {
     set nets {}
     foreach name $pins {
