@@ -15,6 +15,23 @@ that stand side by side on the north edge.
 
 In scan shift both clocks run at 25 MHz in phase, with ``test_mode`` and ``scan_en`` high.
 
+The block's trees add the insertion delays below from the clock pin to the registers. Balance your own tree to the
+mean of each. The figures come from the clock report of run r08 (``make clock-report``), with extracted parasitics and
+an ``sg13g2_buf_2`` driving each clock pin.
+
+========  ======  =========  ========  =========  ========  =========
+clock     corner  registers  min (ns)  mean (ns)  max (ns)  skew (ns)
+========  ======  =========  ========  =========  ========  =========
+``clk``   slow    6,858      2.400     2.626      2.783     0.383
+``clk``   fast    6,858      0.991     1.091      1.147     0.157
+``aclk``  slow    162        2.538     2.555      2.612     0.075
+``aclk``  fast    162        1.009     1.021      1.044     0.035
+========  ======  =========  ========  =========  ========  =========
+
+The mean of ``aclk`` lies 0.071 ns before that of ``clk`` at the slow corner and 0.070 ns at the fast one, which the
+0.3 ns allowance between the clocks covers. The five SRAM clock pins hang on leaves of the ``clk`` tree and are clocked
+between 2.672 and 2.761 ns at the slow corner and between 1.113 and 1.141 ns at the fast one.
+
 Resets
 ------
 
@@ -28,16 +45,15 @@ Port timing
 
 The port budgets are the specification's. Each is met from the mean clock arrival at the block's port registers.
 
-=====================================  ==========================  =====================
-ports                                  budget left to the chip     load the block drives
-=====================================  ==========================  =====================
-``rx_*`` (input)                       5.4 ns of 8.33              
-``tx_*`` (output)                      5.4 ns of 8.33              20 fF
-``s_axi_*`` (input and output)         7.5 ns of 16.66             10 fF
-``alarm_raw``, ``alarm_residual``,     3.3 ns of 8.33              10 fF
-``irq`` (output)
-``scan_in``, ``scan_out``              20 ns of 40                 10 fF
-=====================================  ==========================  =====================
+===================================================  =======================  =====================
+ports                                                budget left to the chip  load the block drives
+===================================================  =======================  =====================
+``rx_*`` (input)                                     5.4 ns of 8.33
+``tx_*`` (output)                                    5.4 ns of 8.33           20 fF
+``s_axi_*`` (input and output)                       7.5 ns of 16.66          10 fF
+``alarm_raw``, ``alarm_residual``, ``irq`` (output)  3.3 ns of 8.33           10 fF
+``scan_in``, ``scan_out``                            20 ns of 40              10 fF
+===================================================  =======================  =====================
 
 Each input is timed with an ``sg13g2_buf_2`` driving it. The minimum input delay and the output hold delay are 0 ns.
 The sample interface stands on the west edge and the AXI4-Lite port on the north edge, because the converters and the
@@ -50,8 +66,61 @@ Power
 free. The five SRAMs take their supplies from the block's grid. The block's static IR drop stays within its share of
 the chip's budget as the specification gives it. Signals use Metal2 to Metal5 only.
 
+Timing models
+-------------
+
+Time the block in the chip through ``mulgara_slow.lib`` and ``mulgara_fast.lib`` with propagated clocks. Every arc
+counts from the block's ``clk`` and ``aclk`` pins and already holds the block's own tree, so give the block no clock
+latency of its own. Set the port budgets of the table above against the block's mean register arrival, which lies at
+the insertion delay of the clock section. The view SDCs (``mulgara_func.sdc``, ``mulgara_shift.sdc``) are for timing
+the final netlist flat with a corner's SPEF, and are not read with the models.
+
+The models are written at nominal delay with an ``sg13g2_buf_2`` transition on ``clk`` and ``aclk``, so apply your own
+on-chip variation to their arcs. Against the block's derated flat sign-off, the inputs then still need about 0.24 ns
+of setup and 0.13 ns of hold at the slow corner (0.10 and 0.05 ns at the fast one), or you can time those ports flat.
+The models do not hold the bound on the resets, the reset bypass of the shift mode, ``scan_en`` and ``test_mode``,
+transitions at the data pins, a separate early clock-to-output delay, the typical corner, pin limits or power. Time
+``rst_n`` and ``aresetn`` from the final netlist, the SPEF and the view SDC. ``make model-correlation`` compares each
+port group of the models with the flat timing of the same run, and the correlation record in ``runs/`` gives the
+figures.
+
+Scan
+----
+
+The block has eight scan chains, one from each ``scan_in[i]`` to the ``scan_out[i]`` of the same index. Every flop of
+the block is a scan flop (``sg13g2_sdfrbpq_1``), and the chains are stitched by placement after the clock tree is
+known.
+
+=====  ==============  ===============  =====  ============================================================
+chain  input           output           flops  clock domains
+=====  ==============  ===============  =====  ============================================================
+0      ``scan_in[0]``  ``scan_out[0]``  877    161 ``aclk`` flops, the lockup latch, then 716 ``clk`` flops
+1      ``scan_in[1]``  ``scan_out[1]``  878    ``clk``
+2      ``scan_in[2]``  ``scan_out[2]``  877    ``clk``
+3      ``scan_in[3]``  ``scan_out[3]``  878    ``clk``
+4      ``scan_in[4]``  ``scan_out[4]``  877    ``clk``
+5      ``scan_in[5]``  ``scan_out[5]``  877    ``clk``
+6      ``scan_in[6]``  ``scan_out[6]``  878    ``clk``
+7      ``scan_in[7]``  ``scan_out[7]``  877    ``clk``
+=====  ==============  ===============  =====  ============================================================
+
+The lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``) stands where chain 0 passes from ``aclk`` to ``clk``, and
+holds the last ``aclk`` bit while ``clk`` is high. Chain 0 starts at the first stage of the AXI reset synchronizer, so
+``scan_in[0]`` is captured by ``aclk`` and the other scan inputs by ``clk``. All scan outputs are launched by ``clk``.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and both resets high, and run ``clk`` and ``aclk`` in phase at
+25 MHz (40 ns). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``aresetn`` reach the registers
+directly, and ``scan_en`` opens the twelve clock gates through their test enables. For capture, lower ``scan_en`` and
+keep ``test_mode`` high. In functional operation both are tied low. The longest chain takes 878 shift cycles. The
+scan shift simulation of every chain (``make scan-sim``) passes on the final netlist of each run.
+
 Hand-off views
 --------------
 
 ``make views`` writes the GDS, the LEF abstract, Liberty timing models at the slow and fast corners, the final netlist,
-the SPEF and the SDC of each mode into ``build/views/``, and the pin order into ``build/views/mulgara.pins``.
+the SPEF of each corner and the SDC of each mode into ``build/views/``, and the pin order into
+``build/views/mulgara.pins``. The same pin order is committed as ``doc/mulgara.pins``, and sign-off holds it equal to
+the one each run builds. ``make check-views`` reads every view and fails if the port names and directions differ
+between them and the port table of the interface document, if the LEF's size is not the die or a pin leaves its edge
+or layer, if a Liberty model lacks a setup, hold or clock-to-output arc against its own clock, or if an SDC holds a
+path of the build machine.
