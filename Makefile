@@ -12,6 +12,7 @@ include flow/views_check.mk
 include flow/correlation.mk
 include tb/bench.mk
 include flow/booth.mk
+include tb/mutants.mk
 
 SIGNOFF = signoff run signoff/mulgara.toml -j $(THREADS)
 CHECK_LOG = build/checks
@@ -55,4 +56,4 @@ signoff-run:
 	$(SIGNOFF) --out build/signoff/mulgara
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
-    check-views test-check-views model-correlation test-model-correlation
+    check-views test-check-views model-correlation test-model-correlation prove-mutants test-prove-mutants
