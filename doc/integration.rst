@@ -62,9 +62,36 @@ host bus sit on those sides.
 Power
 -----
 
-``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block. Connect them from TopMetal2, which the block leaves
-free. The five SRAMs take their supplies from the block's grid. The block's static IR drop stays within its share of
-the chip's budget as the specification gives it. Signals use Metal2 to Metal5 only.
+``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block, 54 pin shapes each. Connect them from TopMetal2,
+which the block leaves free. The five SRAMs take their supplies from the block's grid. Signals use Metal2 to Metal5
+only.
+
+The figures below are sign-off's and the current density check's on run r08. The power comes from the activity of
+the testbench's workload run, simulated on the final netlist over 1.127 ms, at the typical corner (1.20 V, 25 C) with
+extracted parasitics. Glitch power is left out.
+
+=========================================  ==============================================================
+item                                       r08
+=========================================  ==============================================================
+power, total                               27.08 mW
+clock tree                                 10.33 mW
+registers                                  12.16 mW
+logic                                      2.45 mW
+SRAMs                                      2.13 mW
+leakage (within the above)                 0.013 mW
+static IR drop, worst rail                 1.07 mV (0.09%), fed over the TopMetal1 pins with ideal supplies
+grid current density, worst layer          Metal1 at 31.9% of its DC limit (``VDD``), vias under 3%
+=========================================  ==============================================================
+
+The IR drop leaves out the chip's own grid, so your share of the 3% budget is what is left after the block's 0.09%.
+
+Sign-off checks
+---------------
+
+The layout passed DRC with the kit's KLayout decks, the main rules (front end, back end and wells) and the extra
+rules, 862 rules in all, without the density rules. LVS extracts the GDS and compares every pin of every instance
+with the database. The SRAMs are the kit's black boxes, and their pins and edges are checked. Both ran in sign-off of
+run r08.
 
 Timing models
 -------------

@@ -78,3 +78,23 @@ cause and the fix for each.
      - 0
      - 940,440
      - 47,483 (synthesis)
+   * - r07
+     - 09fe52f, RTL of 415468e
+     - GDS and partial sign-off (baseline)
+     - +0.055
+     - 0
+     - +0.038
+     - 0
+     - not run
+     - 940,440
+     - 60,190
+   * - r08
+     - ce7ea1d and 32a4f94, RTL of 415468e
+     - GDS and sign-off (electrical, record)
+     - +0.061
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 941,620
+     - 60,266

@@ -5,43 +5,48 @@ sample (16-bit I/Q at 2.048 MS/s) has the echo of the repeater's own output subt
 before it leaves, two cycles after it arrives. In the background the block correlates 4-bit copies of the raw and the
 cancelled streams over 512 lags, writes both profiles to SRAM for the host, steers the canceller's taps from the
 residual profile, and raises margin alarms. It is one flat block, `mulgara`, hardened on IHP SG13G2 at 120 MHz with
-five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan.
+five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan. It is handed to chip integration as a hard
+macro.
 
-![Routed layout, run r06](runs/r06_final.png)
+![Routed layout, run r08](runs/r08_final.png)
 
 ## Status
 
-The RTL is frozen at commit 415468e (see the specification's section on RTL freeze); a later RTL change needs a reason
-from a report, a review finding or a failing test, written in its commit. The last full run, r06, is one `make signoff`
-in a clean clone, at flow commit 732361e. Its sign-off passed 28 checks; the one failure was the pending row for the
-record, which the run's `--record` figures (in `runs/signoff.csv`) closed, so `signoff/pending` is now empty. Then
-`signoff run signoff/mulgara.toml` from this commit's configuration, on r06's database, gave **SIGNOFF PASS mulgara:
-30 passed** (lock and record included). No fresh clone has yet run `make signoff` from this commit itself; it differs
-from r06's commit only in documents, `signoff/pending`, `runs/` and the clock report script. The figures
-below name the run that gave each (records in `runs/`).
+The RTL is frozen at commit 415468e (see the specification's section on RTL freeze). The last full run from a fresh
+clone, r08 (commit ce7ea1d, with the route repair of 32a4f94), passed every sign-off check but two: one SRAM output at
+64.1 fF against its 64 fF limit, and one recorded figure (the count of endpoints under exceptions) that the clock tree
+change had moved. Both are fixed at commit 07a81d9, and the figures are recorded again. The release run of version 1.0
+is the next `make signoff` from a fresh clone, and its record in `runs/` gives its verdict. Until that record says
+SIGNOFF PASS, the head is not signed off. The figures below name the run that gave each (records in `runs/`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.055 ns worst, both modes | r06 |
-| hold at the fast corner | slack >= 0 | +0.038 ns worst, both modes | r06 |
+| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.061 ns worst, both modes | r08 |
+| hold at the fast corner | slack >= 0 | +0.096 ns worst, both modes | r08 |
 | input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload` |
-| cycles a correlator pass | at most 272 | 257.0 (16,451 cycles for 64 passes) | bench `test=workload` |
-| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,559 placed cells with 6,738 tie cells | r01, r05 |
-| outline | 3:2, 46% starting utilization | 1,856.16 x 1,236.06 um, aspect 1.502, 46.05% | r05 |
-| macro area | at least 338,000 um2 | 338,137 um2 | r05 |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | r06 |
-| static IR drop | 3% a rail | passes at 27.1 mW, fed over the TopMetal1 pins (0.11% in r05) | r06 |
-| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit at worst | r06 |
-| DRC and LVS | clean | clean | r06 |
-| bench on the RTL and both netlists | bit-exact | 12 of 12 runs, and gate-level from four starts | r05 |
-| coverage | 90% lines and branches | 99.8% lines, 99.1% branches | r05 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r05 |
+| cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | bench `test=workload`, r08 |
+| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,266 placed cells (47,483 synthesized) | r08 |
+| outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04%, 2,294,300 um2 | r08 |
+| macro area | at least 338,000 um2 | 338,137 um2 | r08 |
+| slew, capacitance, fanout | Liberty and SDC limits | one SRAM output 0.1 fF over, fixed in the route repair | r08 |
+| static IR drop | 3% a rail | 0.09% at 27.08 mW, fed over the TopMetal1 pins | r08 |
+| grid current density | technology LEF DC limits | passes, Metal1 the highest | r08 |
+| DRC and LVS | clean | clean (the kit's main and extra KLayout rules, 862 rules) | r08 |
+| bench on the RTL | bit-exact | 12 of 12 runs | r08 |
+| gate-level bench | bit-exact on both netlists | 24 of 24 runs (12 on the synthesized and 12 on the final netlist, each from three random starts and from all ones), `test=workload` among them | r08 |
+| coverage | 90% lines and branches | passes | r08 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, and the three survivors proved equivalent | r08, `make prove-mutants` |
+
+The power is 27.08 mW at the typical corner (1.20 V, 25 C), with the activity of the workload run (`test=workload`)
+simulated on the final netlist over 1.127 ms, and extracted parasitics. It splits into the clock tree 10.33 mW, the
+registers 12.16 mW, the logic 2.45 mW and the SRAMs 2.13 mW, of which 0.013 mW is leakage (sign-off's power report,
+run r08). Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 ## Building and testing
 
 You need the tools on the machine's path: `signoff` (the project's sign-off command), OpenROAD, OpenSTA, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU Make, OpenROAD-flow-scripts in `$FLOW_HOME` and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+`read_slang`, SymbiYosys with Yices (for the mutant proofs), Verilator 5, Icarus Verilog, KLayout, Python 3, GNU Make,
+OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
@@ -51,7 +56,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks |
-| `make own-checks` | the project's own checks on the built layout: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, each with its failing case |
+| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation and the mutant proofs |
+| `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
+| `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
+| `make prove-mutants` | proves the three surviving mutants equivalent by k-induction |
+| `make booth-synthesis` | synthesizes the Booth multiplier alone with kept, hieropt and flat adders |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Set `THREADS` to pin the
 thread count (default 8).
@@ -60,7 +69,7 @@ thread count (default 8).
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface (ports, registers, conflicts), design review, integration notes |
+| `doc/` | specification, interface (ports, registers, conflicts), design review, integration notes, pin order |
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
@@ -74,17 +83,27 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- The clk tree's skew is 418 ps at the slow corner and 168 ps at the fast one (own clock report on r06); sign-off's
-  clocks check passes. Hold at the fast corner is +0.038 ns at sign-off, the thinnest margin.
-- Five SRAM read-data nets of `u_prof_res` needed a buffer after routing (r06): the global-route estimate of their
-  wires was under half the extracted value, so the route repair buffers violators on the extracted wires.
-- Three mutants survive the testbench, and by reasoning none of them can change an output: `u_tapctl.run_keep` and
-  `u_corr` lane-group `snap` without reset (each is loaded before it is read), and a slot index of the current-stream
-  FIFO, whose slots all hold the same byte range. The last was argued and simulated, not proved. signoff's bars are met.
-- The IR drop (0.11%) is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed
-  points. The chip shares the 3% between its levels.
+- The clk tree's skew is 383 ps at the slow corner and 157 ps at the fast one (clock report, r08), from 418 and 168 ps
+  in r07. What remains is the tree builder's own spread, and the worst paths see under 50 ps of it.
+- SRAM read-data nets of `u_prof_res` need a buffer after routing: the global-route estimate of their wires is under
+  half the extracted value, so the route repair buffers each above 57.6 fF, 90% of the macro's limit.
+- Three mutants survive the testbench: `u_tapctl.run_keep` without reset, lane group 0's `snap` without reset, and the
+  current-stream FIFO's slot-3 compare that writes slot 3's byte range when slot 1 is reserved. Each is proved
+  equivalent on every output of its unit (the tap control, or the correlator at 16 lanes), from reset and for all
+  inputs, by k-induction (`make prove-mutants`, record in `runs/`). The FIFO proof rests on timing properties of the
+  correlator that a second proof establishes. The correlator proofs were run at 16 lanes only. Sign-off still lists
+  them as survivors, because its own proof stops after about a minute.
+- 93 of 21,845 compare points of sign-off's RTL-to-netlist check rest on 20,000 random cycles, not on proof.
+- The timing models are nominal and leave out the reset bound and the shift mode's reset bypass. Against the derated
+  flat timing the inputs need up to 0.24 ns of setup and 0.13 ns of hold beyond the chip's own derates (integration
+  notes and the correlation record).
+- The IR drop (0.09%) is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed
+  points. The chip shares the 3% between its levels. DRC ran without the density rules.
 - The lane count is 16, so a run correlates every second block and the taps refresh every second block, as the
   requirements accept. At 32 lanes the design synthesized to 60,453 cells (r01).
+- The block places about 60,000 cells against the estimate of 33,000. The specification's section on sizes and
+  margins gives the causes. Synthesized alone, a Booth multiplier with its adders flattened takes 1,357 cells instead
+  of 3,361 (`runs/booth_synthesis.rst`). This is an input to later area recovery and is not adopted.
 
 The block is one flat level, so timing across a hierarchy of hardened levels does not arise. The SRAM timing comes
 from the kit's Liberty at both corners.
