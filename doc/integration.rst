@@ -16,21 +16,21 @@ that stand side by side on the north edge.
 In scan shift both clocks run at 25 MHz in phase, with ``test_mode`` and ``scan_en`` high.
 
 The block's trees add the insertion delays below from the clock pin to the registers. Balance your own tree to the
-mean of each. The figures come from the clock report of run r08 (``make clock-report``), with extracted parasitics and
-an ``sg13g2_buf_2`` driving each clock pin.
+mean of each. The figures come from the clock report (``make clock-report``) of run r09, the release run, with
+extracted parasitics and an ``sg13g2_buf_2`` driving each clock pin.
 
 ========  ======  =========  ========  =========  ========  =========
 clock     corner  registers  min (ns)  mean (ns)  max (ns)  skew (ns)
 ========  ======  =========  ========  =========  ========  =========
-``clk``   slow    6,858      2.400     2.626      2.783     0.383
-``clk``   fast    6,858      0.991     1.091      1.147     0.157
+``clk``   slow    6,858      2.400     2.626      2.783     0.384
+``clk``   fast    6,858      0.991     1.091      1.148     0.157
 ``aclk``  slow    162        2.538     2.555      2.612     0.075
 ``aclk``  fast    162        1.009     1.021      1.044     0.035
 ========  ======  =========  ========  =========  ========  =========
 
 The mean of ``aclk`` lies 0.071 ns before that of ``clk`` at the slow corner and 0.070 ns at the fast one, which the
 0.3 ns allowance between the clocks covers. The five SRAM clock pins hang on leaves of the ``clk`` tree and are clocked
-between 2.672 and 2.761 ns at the slow corner and between 1.113 and 1.141 ns at the fast one.
+between 2.671 and 2.761 ns at the slow corner and between 1.113 and 1.141 ns at the fast one.
 
 Resets
 ------
@@ -66,12 +66,12 @@ Power
 which the block leaves free. The five SRAMs take their supplies from the block's grid. Signals use Metal2 to Metal5
 only.
 
-The figures below are sign-off's and the current density check's on run r08. The power comes from the activity of
+The figures below are sign-off's and the current density check's on run r09. The power comes from the activity of
 the testbench's workload run, simulated on the final netlist over 1.127 ms, at the typical corner (1.20 V, 25 C) with
 extracted parasitics. Glitch power is left out.
 
 =========================================  ==============================================================
-item                                       r08
+item                                       r09
 =========================================  ==============================================================
 power, total                               27.08 mW
 clock tree                                 10.33 mW
@@ -91,7 +91,7 @@ Sign-off checks
 The layout passed DRC with the kit's KLayout decks, the main rules (front end, back end and wells) and the extra
 rules, 862 rules in all, without the density rules. LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAMs are the kit's black boxes, and their pins and edges are checked. Both ran in sign-off of
-run r08.
+run r09.
 
 Timing models
 -------------

@@ -98,3 +98,13 @@ cause and the fix for each.
      - 0
      - 941,620
      - 60,266
+   * - r09
+     - 6a6f251 (release 1.0), RTL of 415468e
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.058
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 941,641
+     - 60,266

@@ -8,39 +8,48 @@ residual profile, and raises margin alarms. It is one flat block, `mulgara`, har
 five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan. It is handed to chip integration as a hard
 macro.
 
-![Routed layout, run r08](runs/r08_final.png)
+![Routed layout, run r09 (release 1.0)](runs/r09_final.png)
 
 ## Status
 
-The RTL is frozen at commit 415468e (see the specification's section on RTL freeze). The last full run from a fresh
-clone, r08 (commit ce7ea1d, with the route repair of 32a4f94), passed every sign-off check but two: one SRAM output at
-64.1 fF against its 64 fF limit, and one recorded figure (the count of endpoints under exceptions) that the clock tree
-change had moved. Both are fixed at commit 07a81d9, and the figures are recorded again. The release run of version 1.0
-is the next `make signoff` from a fresh clone, and its record in `runs/` gives its verdict. Until that record says
-SIGNOFF PASS, the head is not signed off. The figures below name the run that gave each (records in `runs/`).
+The block is signed off. Run r09, one `make signoff THREADS=8` in a fresh clone of commit 6a6f251 (release 1.0, RTL
+frozen at 415468e), gave **SIGNOFF PASS mulgara: 31 passed** with the lock check applicable and the frozen outline's
+area goal in, and every own check passed, each with its failing case. Its record is `runs/r09_release.rst`. The RTL
+freeze is in the specification's section on RTL freeze. Later commits carry only records and documents. The figures
+below come from r09 unless the table names another run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.061 ns worst, both modes | r08 |
-| hold at the fast corner | slack >= 0 | +0.096 ns worst, both modes | r08 |
-| input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload` |
-| cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | bench `test=workload`, r08 |
-| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,266 placed cells (47,483 synthesized) | r08 |
-| outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04%, 2,294,300 um2 | r08 |
-| macro area | at least 338,000 um2 | 338,137 um2 | r08 |
-| slew, capacitance, fanout | Liberty and SDC limits | one SRAM output 0.1 fF over, fixed in the route repair | r08 |
-| static IR drop | 3% a rail | 0.09% at 27.08 mW, fed over the TopMetal1 pins | r08 |
-| grid current density | technology LEF DC limits | passes, Metal1 the highest | r08 |
-| DRC and LVS | clean | clean (the kit's main and extra KLayout rules, 862 rules) | r08 |
-| bench on the RTL | bit-exact | 12 of 12 runs | r08 |
-| gate-level bench | bit-exact on both netlists | 24 of 24 runs (12 on the synthesized and 12 on the final netlist, each from three random starts and from all ones), `test=workload` among them | r08 |
-| coverage | 90% lines and branches | passes | r08 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, and the three survivors proved equivalent | r08, `make prove-mutants` |
+| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.058 ns worst, both modes | r09 |
+| hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | r09 |
+| input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload`, r09 |
+| cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | bench `test=workload`, r09 |
+| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,266 placed cells (47,483 synthesized) | r09 |
+| outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04%, 2,294,325 um2 | r09 |
+| macro area | at least 338,000 um2 | 338,137 um2 | r09 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; the worst SRAM output at 59.0 fF of 64 | r09 |
+| static IR drop | 3% a rail | 0.09% at 27.08 mW, fed over the TopMetal1 pins | r09 |
+| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit at worst | r09 |
+| DRC and LVS | clean | clean (the kit's main and extra KLayout rules, 862 rules) | r09 |
+| bench on the RTL | bit-exact | 12 of 12 runs | r09 |
+| gate-level bench | bit-exact on both netlists | 24 of 24 runs (12 on the synthesized and 12 on the final netlist, each from three random starts and from all ones), `test=workload` on the final netlist among them | r09 |
+| coverage | 90% lines and branches | passes | r09 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, and the three survivors proved equivalent | r09 |
+| hand-off views | consistent | `make check-views` passes (56 checks); models within 50 ps of flat timing on every port group | r09 |
 
 The power is 27.08 mW at the typical corner (1.20 V, 25 C), with the activity of the workload run (`test=workload`)
 simulated on the final netlist over 1.127 ms, and extracted parasitics. It splits into the clock tree 10.33 mW, the
 registers 12.16 mW, the logic 2.45 mW and the SRAMs 2.13 mW, of which 0.013 mW is leakage (sign-off's power report,
-run r08). Glitch power is left out, because the activity comes from a simulation without cell delays.
+run r09). Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+## Release 1.0
+
+Version 1.0 is commit 6a6f251, with the annotated tag `v1.0`. It holds the RTL frozen at 415468e, the reference model
+and testbench, the constraints of both modes, the flow to GDS, the sign-off configuration with the locked limits, the
+own checks, and the documents: specification, interface with the register map, integration notes and the pin order.
+`make views` builds the hand-off views from it (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+of each mode, pin order). Its release run is r09, which gave SIGNOFF PASS, and `make check-views` passed on the views
+of that run. The open items below stay open in this release.
 
 ## Building and testing
 
@@ -83,7 +92,7 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- The clk tree's skew is 383 ps at the slow corner and 157 ps at the fast one (clock report, r08), from 418 and 168 ps
+- The clk tree's skew is 384 ps at the slow corner and 157 ps at the fast one (clock report, r09), from 418 and 168 ps
   in r07. What remains is the tree builder's own spread, and the worst paths see under 50 ps of it.
 - SRAM read-data nets of `u_prof_res` need a buffer after routing: the global-route estimate of their wires is under
   half the extracted value, so the route repair buffers each above 57.6 fF, 90% of the macro's limit.
