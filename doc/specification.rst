@@ -360,8 +360,8 @@ Cell count
 
 The requirements estimate about 33,000 placed cells, and the plan sets ``LANES`` to the count that comes nearest. At
 16 lanes, the lowest count accepted, the block synthesizes to 47,483 standard cells and places about 60,000. The
-tables give the figures of run r07 (flow of commit 09fe52f, RTL of 415468e), from the synthesis unit report and the
-final cell count that ``finish.tcl`` writes.
+tables give the figures of run r09, the release run (RTL of 415468e), from the synthesis unit report and the final
+cell count that ``finish.tcl`` writes.
 
 ===============================================  =============  =========  ===========================================
 unit (instance)                                  planned cells  synthesis  of which
@@ -392,16 +392,16 @@ scan flip-flops                        7,019      every flop is replaced one for
 clock gates and lockup latch           13
 tie cells                              6,774      each flop without a reset gets a tie-high on ``RESET_B``, because
                                                   every flop of the kit has one, and constant inputs get tie cells
-clock tree buffers                     1,966      the trees of ``clk`` and ``aclk``, their dummy loads and delay steps
-hold buffers                           1,389      fast-corner hold repair on functional and scan shift paths
-repair buffers                         4,484      slew, capacitance, fanout and setup repair
-antenna diodes                         50
-total placed, filler aside             60,190
+clock tree buffers                     1,965      the trees of ``clk`` and ``aclk``, their dummy loads and delay steps
+hold buffers                           1,474      fast-corner hold repair on functional and scan shift paths
+repair buffers                         4,482      slew, capacitance, fanout and setup repair
+antenna diodes                         47
+total placed, filler aside             60,269
 =====================================  =========  =====================================================================
 
 The count is therefore above the estimate for three reasons: the multipliers map to twice their size, the kit's
-reset-only flops bring a tie cell for each register without a reset, and the clock tree and repair add 13% to the
-synthesized cells. No function has been added or removed to move the count.
+reset-only flops bring a tie cell for each register without a reset, and the clock tree and the repair buffers make
+up 13% of the placed cells. No function has been added or removed to move the count.
 
 Verification
 ------------

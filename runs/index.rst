@@ -107,4 +107,4 @@ cause and the fix for each.
      - 0
      - 0
      - 941,641
-     - 60,266
+     - 60,269

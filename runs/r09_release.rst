@@ -50,7 +50,7 @@ shift  fast    +17.828         +0.097
 
 Other figures: clock skew 0.365 ns and latency 2.501 ns (sign-off's), clock slew 72 ps, port skew 0.139 ns, power
 27.08 mW (clock tree 10.33, registers 12.16, logic 2.45, SRAMs 2.13), IR drop 1.07 mV (0.09%), cell area 941,641 um2,
-wire length 2.146 m, 60,266 placed cells. By class: setup, hold, recovery and removal, slew, capacitance, fanout,
+wire length 2.146 m, 60,269 placed cells. By class: setup, hold, recovery and removal, slew, capacitance, fanout,
 antennas, DRC (the kit's main and extra rules, without density), LVS, IR drop, gate-level simulation on both netlists
 from four starts, coverage, mutants, equivalence and the RTL comparison all pass. Sign-off's RTL comparison still rests
 93 of 21,845 compare points on random cycles.

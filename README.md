@@ -24,7 +24,7 @@ below come from r09 unless the table names another run.
 | hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | r09 |
 | input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload`, r09 |
 | cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | bench `test=workload`, r09 |
-| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,266 placed cells (47,483 synthesized) | r09 |
+| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,269 placed cells (47,483 synthesized) | r09 |
 | outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04%, 2,294,325 um2 | r09 |
 | macro area | at least 338,000 um2 | 338,137 um2 | r09 |
 | slew, capacitance, fanout | Liberty and SDC limits | none over; the worst SRAM output at 59.0 fF of 64 | r09 |
