@@ -171,3 +171,49 @@ A change to the architecture gets the same treatment: its failing cases are work
      - Accepted. The reduction network is about 1,900 cells instead of about 12,000, and the gather of over a
        thousand accumulator bits into the centre (the main routing risk) is gone.
      - ``test=workload``, ``test=hold``, ``test=full_scale``
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (power and area recovery at the frozen outline) was reviewed on the requirements, the plan and
+the released project, against the kit's limits, the chip's clock tree and the scan structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Leaf clusters of 20 to 30 sinks break the kit's default fanout limit of 8, which sign-off applies to clock nets
+       too, and at this density a 60 um cluster holds only about 10 to 13 flops. With leaves of 8 the smallest tree is
+       about 1,000 cells, so the clock tree can save at most about 900 cells.
+     - high
+     - Leaves keep 8 loads and about 60 um. The saving is sought above the leaves and in clone and delay cells, a
+       clock gate drives at most 8 loads, and the census shows whether the levers together reach the power target.
+     - the fanout report on clock nets after the clock-tree stage (``make census``), and sign-off's fanout class
+   * - P2
+     - The block's SDC counts port budgets from its own mean clock arrival, so block sign-off passes whatever the
+       insertion delay becomes. A tree 0.33 ns shorter at the slow corner leaves the chip 5.07 ns instead of 5.4 ns on
+       ``rx_*``, and ``tx_*`` change about 0.14 ns early at the fast corner against a 0 ns hold allowance.
+     - high
+     - Each clock's mean insertion delay stays within 25 ps of release 1.0's at the slow and fast corners, restored by
+       one delay at the root where needed.
+     - the clock report (``make clock-report``) against the integration notes' table of 1.0, at both corners
+   * - P3
+     - Every flop is a scan flop on one of the eight chains, so an ECO that uses a spare flop outside the chains adds
+       state that scan can neither load nor observe, and its clock pin must reach a full leaf in metal alone.
+     - low
+     - Spare flops are scan flops on a nearby leaf, stitched into their domain's chain with D tied, each spare
+       cluster has a spare clock buffer, and the chain lengths are restated.
+     - the scan flush with the spares in place (``make scan-sim``), and the trial metal-only connection
+       (``make eco-trial``)
+   * - P4
+     - The 1.0 breakdown adds 47,483 synthesized, 6,774 tie, 1,965 clock, 1,474 hold and 4,482 repair cells to
+       62,178 against 60,269 placed, so a cell target budgeted from it starts from a wrong base.
+     - low
+     - The breakdown is restated by kind from r09's database, and each lever's expected gain is set against it.
+     - the census by kind (``make census``) on r09's and on release 1.1's databases

@@ -44,7 +44,8 @@ run r09). Glitch power is left out, because the activity comes from a simulation
 
 ## Release 1.0
 
-Version 1.0 is commit 6a6f251, with the annotated tag `v1.0`. It holds the RTL frozen at 415468e, the reference model
+Version 1.0 is commit 6a6f251 (`git checkout 6a6f251`). An annotated tag `v1.0` was made on it where it was built, but a
+clone of the main branch does not carry it, so use the commit. It holds the RTL frozen at 415468e, the reference model
 and testbench, the constraints of both modes, the flow to GDS, the sign-off configuration with the locked limits, the
 own checks, and the documents: specification, interface with the register map, integration notes and the pin order.
 `make views` builds the hand-off views from it (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
