@@ -12,6 +12,7 @@ include flow/views_check.mk
 include flow/correlation.mk
 include tb/bench.mk
 include flow/bank_census.mk
+include flow/census.mk
 include flow/booth.mk
 include tb/mutants.mk
 
