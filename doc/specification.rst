@@ -403,6 +403,117 @@ The count is therefore above the estimate for three reasons: the multipliers map
 reset-only flops bring a tie cell for each register without a reset, and the clock tree and the repair buffers make
 up 13% of the placed cells. No function has been added or removed to move the count.
 
+Power and area recovery
+-----------------------
+
+Release 1.0 (run r09) signs off at 27.08 mW at the typical corner, with the activity of the workload run on the final
+netlist, and places 60,269 cells with 941,641 um2 of standard cells. Release 1.1 takes power and area out of the same
+function, at the same outline, pins, macro places and clock insertion delays. This section gives the census of r09
+that the changes start from, and what each change is expected to gain. The figures come from ``make census`` and
+``make bank-census`` on r09's database and sign-off output, and their full reports are in ``runs/census/``.
+
+Census by kind
+~~~~~~~~~~~~~~
+
+Sign-off counts every instance except the macros and the fill cells. By the stage that added them, r09's cells are:
+
+=====================================  ======  ==========  ===================================================
+kind                                   cells   area (um2)  cause
+=====================================  ======  ==========  ===================================================
+synthesized logic                      38,495  342,896     after ABC's 1,871 buffers are removed
+scan flip-flops                        7,019   445,742     63.5 um2 each
+clock gates and lockup latch           13      399
+tie cells                              6,774   49,163      one for each tied pin, 4,624 of them on ``RESET_B``
+clock tree, root and trunk             475     12,859
+clock tree, delay cells                39      1,486       24 from the tree builder, 15 from the gate and
+                                                           clock balancing
+clock tree, leaves                     1,068   26,345      buffers that drive sinks
+clock tree, dummy loads                384     4,338       the tree builder's load cells, which drive nothing
+hold buffers                           1,474   24,070
+repair buffers                         4,287   32,643      1,238 on ``scan_en``, 426 on the core reset, 2,509 on
+                                                           logic and enable fanout, 114 other
+port buffers                           194     1,444
+antenna diodes                         47      256
+total                                  60,269  941,641
+=====================================  ======  ==========  ===================================================
+
+No leaf net is over the kit's fanout limit of 8, and 689 of the 1,596 clock nets are at it. The tree builder made no
+clones. Half of the 1,068 leaf nets spread over more than 60 um, the widest over 553 um.
+
+Power by kind
+~~~~~~~~~~~~~
+
+Sign-off's power report groups a cell by its outputs, and each cell carries the switching power of the net that it
+drives. The clock group (10.33 mW) therefore holds the tree's cells with the wire and pin load of every clock net,
+and the sequential group (12.16 mW) holds the flops, whose internal power includes that of their own clock pins.
+
+=========================  ======  ============  ==============  ==========
+clock tree level           cells   internal (mW)  switching (mW)  total (mW)
+=========================  ======  ============  ==============  ==========
+root and trunk             475     1.813         1.601           3.414
+delay cells                39      0.514         0.186           0.701
+leaves                     1,068   3.447         2.406           5.854
+dummy loads                384     0.331         0.000           0.331
+clock gates                12      0.024         0.005           0.029
+total                      1,978   6.129         4.198           10.329
+=========================  ======  ============  ==============  ==========
+
+Of the clock nets' 4.19 mW of switching power, 1.80 mW is wire, 1.18 mW the tree's own input pins and 1.21 mW the
+sinks' clock pins, which add up to 20.7 pF. A scan flop that is clocked every cycle and never changes still takes about
+5.2 uW (``u_regs/keep``), so a flop's clock costs far more inside the cell than on its pin.
+
+Register banks
+~~~~~~~~~~~~~~
+
+The bank census reads the RTL as synthesis does, groups the flops of each module instance by load enable and clock,
+and measures each enable in the workload run of 135,257 ``clk`` cycles. Of the 7,036 flops of the RTL, 4,660 already
+sit behind the 12 unit gates, and 1,205 are in banks of 8 or more whose enable is high in under half the cycles, most
+of them on the free-running clocks.
+
+================================================  =====  ======================  ======================
+unit                                              flops  duty of the enables      clock today
+================================================  =====  ======================  ======================
+AXI slave (request and read data)                 83     0.018                   ``aclk``
+canceller (estimate, write pointer)               83     0.017                   ``clk``
+correlator control and sample FIFOs               310    0.00003 to 0.364        run gate (0.365)
+history buffers (count, write data)               84     0.004 to 0.017          ``clk``
+reduction network (sums, power, mean, peak)       212    0.00004 to 0.023        reduction gate (0.365)
+front end (``tx`` registers, sample index)        42     0.017                   ``clk``
+register file                                     153    0 to 0.012              ``clk``
+tap control, tap update, threshold multiplier    238    0.00002 to 0.0006       ``clk``
+================================================  =====  ======================  ======================
+
+The table in ``runs/census/`` gives every bank with its enable, clear and logic depth. 17 flops sit in banks whose
+enable is high in half the cycles or more (the tap update's ``weak_weight``), and 5,650 in banks without a load enable,
+which stay as they are. The canceller's MAC pipeline is among these and stays ungated, because a sample that overruns
+the MAC restarts it.
+
+Expected gains
+~~~~~~~~~~~~~~
+
+==============================================  ===========  =======  ==========  ====================================
+change                                          power (mW)   cells    area (um2)  basis
+==============================================  ===========  =======  ==========  ====================================
+clock tree without dummy loads and delay        -2.1         -640     -11,600     the tree levels above, with a trunk
+chains, and a trunk of fanout 8                                                   of about 250 cells for 1,000 leaves
+bank clock gating of 1,197 flops                -4.4         -1,100   -4,500      ``scripts/census/gating_gain.py``:
+                                                                                  3.75 mW of flop power and 0.72 mW of
+                                                                                  leaves, less about 50 new gates
+carry-save adders flattened into the Booth      -0.1         -8,000   -61,000     the standalone Booth synthesis
+multipliers
+one tie cell for up to 8 pins                   0            -5,900   -42,600     about 900 ties left
+repair buffers on enable fanout                 0            -300     -2,300      enables that now drive gates
+spare cells                                     +0.2         +360     +4,000      about 40 clusters, each spare flop
+                                                                                  clocked every cycle
+total                                           -6.4         -15,600  -118,000
+expected release 1.1                            20.7         44,700   824,000
+target                                          21.7         48,000   850,000
+==============================================  ===========  =======  ==========  ====================================
+
+Together the changes are expected to reach all three targets, the power target with about 1 mW to spare. Most of the
+power gain comes from the bank gates and the tree above the leaves, and most of the area from the multipliers and the
+tie cells. The leaves themselves stay, because the kit's fanout limit of 8 sets their number.
+
 Verification
 ------------
 
