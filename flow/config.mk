@@ -38,6 +38,23 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # search for the clock period can't read, so the period is given here.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+# Modules estimated under 800 NAND2 equivalents are flattened into their parent unless listed below. That takes in the
+# carry-save adders, quantizers, output rounders and the threshold multiplier, whose constant input bits a kept boundary
+# hides from their logic. The tap step (1,058) stays whole, because flattened it came out larger.
+export SYNTH_MINIMUM_KEEP_SIZE = 800
+# Small modules that stay whole, by the name that the frontend gives each instance. The clock gate wrappers are left
+# out, since each holds one cell whose name stays readable when flattened.
+synth_instance = $(1)$$$(DESIGN_NAME).$(2)
+SYNTH_KEEP_LANES = $(foreach group,0 1,$(foreach lane,0 1 2 3 4 5 6 7,\
+    $(call synth_instance,mulgara_lane,u_corr.g_group[$(group)].u_group.g_lane[$(lane)].u_lane)))
+export SYNTH_KEEP_MODULES = $(call synth_instance,mulgara_axi_slave,u_axi) \
+    $(call synth_instance,mulgara_reset_sync,u_rst_core) $(call synth_instance,mulgara_reset_sync,u_rst_axi) \
+    $(call synth_instance,mulgara_lane_group,u_corr.g_group[0].u_group) \
+    $(call synth_instance,mulgara_lane_group,u_corr.g_group[1].u_group) \
+    $(call synth_instance,mulgara_sample_fifo,u_corr.u_current_fifo) \
+    $(call synth_instance,mulgara_sample_fifo,u_corr.u_delayed_fifo) \
+    $(call synth_instance,mulgara_history,u_corr.u_raw_history) \
+    $(call synth_instance,mulgara_history,u_corr.u_res_history) $(SYNTH_KEEP_LANES)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8330
 # The floorplan strips the buffers that ABC inserts, and measures the area without them.
@@ -77,3 +94,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+# A tie cell serves up to 8 pins within 60 um, which loads it with about 0.11 pF of its 0.3 pF limit.
+export TIE_MAX_FANOUT = 8
+export TIE_MAX_DISTANCE = 60
+# Nets of more than 16 loads get a balanced tree of 8 loads a buffer, with the cells below from the leaves up. Below
+# that, repair_design needs fewer buffers than whole groups of 8.
+export TREE_MIN_LOADS = 16
+export TREE_FANOUT = 8
+export TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
