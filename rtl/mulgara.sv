@@ -317,6 +317,7 @@ module mulgara #(
     mulgara_axi_slave u_axi (
         .aclk              (aclk),
         .axi_rst_n         (axi_rst_n),
+        .scan_en           (scan_en),
         .s_axi_awvalid     (s_axi_awvalid),
         .s_axi_awready     (s_axi_awready),
         .s_axi_awaddr      (s_axi_awaddr),
@@ -351,6 +352,7 @@ module mulgara #(
     ) u_regs (
         .clk                  (clk),
         .core_rst_n           (core_rst_n),
+        .scan_en              (scan_en),
         .request              (request),
         .request_write        (request_write),
         .request_address      (request_address),

@@ -3,6 +3,7 @@
 module mulgara_axi_slave (
     input  logic        aclk,
     input  logic        axi_rst_n,
+    input  logic        scan_en,
 
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
@@ -69,6 +70,10 @@ module mulgara_axi_slave (
     logic        status_read;
     logic        core_reset_clear;
     logic [31:0] merged_data;
+    logic        request_load;
+    logic        request_clk;
+    logic        response_load;
+    logic        response_clk;
 
     // Register the channel inputs behind the pins
     always_ff @(posedge aclk or negedge axi_rst_n) begin
@@ -147,13 +152,20 @@ module mulgara_axi_slave (
     end
 
     // Capture the request behind the accepted handshake
-    always_ff @(posedge aclk) begin
-        if (take_write | take_read) begin
-            request_write <= take_write;
-            request_address <= take_write ? aw_address_pin : ar_address_pin;
-            request_data <= w_data_pin;
-            request_strobe <= w_strobe_pin;
-        end
+    assign request_load = take_write | take_read;
+
+    mulgara_clock_gate u_request_gate (
+        .clk         (aclk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        request_write <= take_write;
+        request_address <= take_write ? aw_address_pin : ar_address_pin;
+        request_data <= w_data_pin;
+        request_strobe <= w_strobe_pin;
     end
 
     // Deliver the response exactly once
@@ -167,19 +179,29 @@ module mulgara_axi_slave (
         end
     end
 
+    // Hold the response until the next answer
+    // The gate also opens while axi_rst_n is low, so that a two-state simulation which starts in reset, with no
+    // falling edge, still clears the response code.
+    assign response_load = !axi_rst_n || answer_now;
+
+    mulgara_clock_gate u_response_gate (
+        .clk         (aclk),
+        .enable      (response_load),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
     // Reset the response code, so that bresp and rresp are never unknown
-    always_ff @(posedge aclk or negedge axi_rst_n) begin
+    always_ff @(posedge response_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             response_error <= 1'b0;
-        end else if (answer_now) begin
+        end else begin
             response_error <= answer_error;
         end
     end
 
-    always_ff @(posedge aclk) begin
-        if (answer_now) begin
-            read_data <= answer_error ? 32'd0 : merged_data;
-        end
+    always_ff @(posedge response_clk) begin
+        read_data <= answer_error ? 32'd0 : merged_data;
     end
 
     // Keep STATUS.CORE_RESET

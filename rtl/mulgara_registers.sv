@@ -5,6 +5,7 @@ module mulgara_registers #(
 ) (
     input  logic         clk,
     input  logic         core_rst_n,
+    input  logic         scan_en,
 
     input  logic         request,
     input  logic         request_write,
@@ -114,6 +115,26 @@ module mulgara_registers #(
     logic        profile_complete;
     logic        access;
     logic [12:0] access_address;
+    logic        access_clk;
+    logic        min_lag_load;
+    logic        keep_load;
+    logic        alarm_raw_load;
+    logic        alarm_res_load;
+    logic        power_floor_load;
+    logic        min_lag_clk;
+    logic        keep_clk;
+    logic        alarm_raw_clk;
+    logic        alarm_res_clk;
+    logic        power_floor_clk;
+    logic        profile_count_load;
+    logic        run_count_load;
+    logic        tap_count_load;
+    logic        profile_count_clk;
+    logic        run_count_clk;
+    logic        tap_count_clk;
+    logic        profile_read_clk;
+    logic        acknowledge_load;
+    logic        acknowledge_clk;
 
     // Start an access once per request
     // Wait for core_in_reset to clear, so that a request which the slave is answering with SLVERR at the end of a
@@ -131,10 +152,15 @@ module mulgara_registers #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            access_address <= request_address;
-        end
+    mulgara_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+        access_address <= request_address;
     end
 
     // Decode the address
@@ -217,11 +243,6 @@ module mulgara_registers #(
             hold <= 1'b0;
             quant_shift <= 4'd11;
             mu <= 4'd1;
-            min_lag <= 9'd4;
-            keep <= 8'd96;
-            alarm_raw_threshold <= 8'd96;
-            alarm_res_threshold <= 8'd96;
-            power_floor <= 16'd1;
             irq_enable <= 3'd0;
         end else if (write_enable) begin
             case (word)
@@ -232,14 +253,94 @@ module mulgara_registers #(
                 end
                 QSHIFT_WORD: quant_shift <= write_data[3:0];
                 MU_WORD: mu <= write_data[3:0];
-                MIN_LAG_WORD: min_lag <= write_data[8:0];
-                KEEP_WORD: keep <= write_data[7:0];
-                ALARM_RAW_WORD: alarm_raw_threshold <= write_data[7:0];
-                ALARM_RES_WORD: alarm_res_threshold <= write_data[7:0];
-                POWER_FLOOR_WORD: power_floor <= write_data[15:0];
                 IRQ_ENABLE_WORD: irq_enable <= write_data[2:0];
                 default: ;
             endcase
+        end
+    end
+
+    // Give each wide parameter a gate of its own
+    // Open these gates, and those of the counters below, while core_rst_n is low. The registers are read before
+    // their first load, and a two-state simulation that starts in reset sees no falling edge, so it sets them only on
+    // a clock.
+    assign min_lag_load = !core_rst_n || (write_enable && word == MIN_LAG_WORD);
+    assign keep_load = !core_rst_n || (write_enable && word == KEEP_WORD);
+    assign alarm_raw_load = !core_rst_n || (write_enable && word == ALARM_RAW_WORD);
+    assign alarm_res_load = !core_rst_n || (write_enable && word == ALARM_RES_WORD);
+    assign power_floor_load = !core_rst_n || (write_enable && word == POWER_FLOOR_WORD);
+
+    mulgara_clock_gate u_min_lag_gate (
+        .clk         (clk),
+        .enable      (min_lag_load),
+        .test_enable (scan_en),
+        .gated_clk   (min_lag_clk)
+    );
+
+    mulgara_clock_gate u_keep_gate (
+        .clk         (clk),
+        .enable      (keep_load),
+        .test_enable (scan_en),
+        .gated_clk   (keep_clk)
+    );
+
+    mulgara_clock_gate u_alarm_raw_gate (
+        .clk         (clk),
+        .enable      (alarm_raw_load),
+        .test_enable (scan_en),
+        .gated_clk   (alarm_raw_clk)
+    );
+
+    mulgara_clock_gate u_alarm_res_gate (
+        .clk         (clk),
+        .enable      (alarm_res_load),
+        .test_enable (scan_en),
+        .gated_clk   (alarm_res_clk)
+    );
+
+    mulgara_clock_gate u_power_floor_gate (
+        .clk         (clk),
+        .enable      (power_floor_load),
+        .test_enable (scan_en),
+        .gated_clk   (power_floor_clk)
+    );
+
+    always_ff @(posedge min_lag_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            min_lag <= 9'd4;
+        end else begin
+            min_lag <= write_data[8:0];
+        end
+    end
+
+    always_ff @(posedge keep_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            keep <= 8'd96;
+        end else begin
+            keep <= write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge alarm_raw_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            alarm_raw_threshold <= 8'd96;
+        end else begin
+            alarm_raw_threshold <= write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge alarm_res_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            alarm_res_threshold <= 8'd96;
+        end else begin
+            alarm_res_threshold <= write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge power_floor_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            power_floor <= 16'd1;
+        end else begin
+            power_floor <= write_data[15:0];
         end
     end
 
@@ -259,24 +360,54 @@ module mulgara_registers #(
 
     // Count runs, tap copies and complete profiles
     assign profile_complete = profile_done & profile_written;
+    assign profile_count_load = !core_rst_n || profile_complete;
+    assign run_count_load = !core_rst_n || run_start;
+    assign tap_count_load = !core_rst_n || tap_copy;
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    mulgara_clock_gate u_profile_count_gate (
+        .clk         (clk),
+        .enable      (profile_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (profile_count_clk)
+    );
+
+    mulgara_clock_gate u_run_count_gate (
+        .clk         (clk),
+        .enable      (run_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (run_count_clk)
+    );
+
+    mulgara_clock_gate u_tap_count_gate (
+        .clk         (clk),
+        .enable      (tap_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (tap_count_clk)
+    );
+
+    always_ff @(posedge profile_count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             profile_valid <= 1'b0;
             profile_count <= 16'd0;
+        end else begin
+            profile_valid <= 1'b1;
+            profile_count <= profile_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge run_count_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             run_count <= 16'd0;
+        end else begin
+            run_count <= run_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge tap_count_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             tap_count <= 16'd0;
         end else begin
-            if (profile_complete) begin
-                profile_valid <= 1'b1;
-                profile_count <= profile_count + 16'd1;
-            end
-            if (run_start) begin
-                run_count <= run_count + 16'd1;
-            end
-            if (tap_copy) begin
-                tap_count <= tap_count + 16'd1;
-            end
+            tap_count <= tap_count + 16'd1;
         end
     end
 
@@ -300,11 +431,16 @@ module mulgara_registers #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start_profile) begin
-            profile_read_path <= access_address[11];
-            profile_read_address <= access_address[10:2];
-        end
+    mulgara_clock_gate u_profile_read_gate (
+        .clk         (clk),
+        .enable      (start_profile),
+        .test_enable (scan_en),
+        .gated_clk   (profile_read_clk)
+    );
+
+    always_ff @(posedge profile_read_clk) begin
+        profile_read_path <= access_address[11];
+        profile_read_address <= access_address[10:2];
     end
 
     // Answer the slave
@@ -318,11 +454,20 @@ module mulgara_registers #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign acknowledge_load = access | profile_answer;
+
+    mulgara_clock_gate u_acknowledge_gate (
+        .clk         (clk),
+        .enable      (acknowledge_load),
+        .test_enable (scan_en),
+        .gated_clk   (acknowledge_clk)
+    );
+
+    always_ff @(posedge acknowledge_clk) begin
         if (profile_answer) begin
             acknowledge_data <= profile_read_data;
             acknowledge_error <= 1'b0;
-        end else if (access) begin
+        end else begin
             acknowledge_data <= read_word;
             acknowledge_error <= misaligned;
         end

@@ -97,6 +97,17 @@ module mulgara_tap_control (
     logic        res_alarm_next;
     logic        finish;
     logic        status_clk;
+    logic        run_clk;
+    logic        raw_best_open;
+    logic        res_best_open;
+    logic        raw_best_clk;
+    logic        res_best_clk;
+    logic        raw_power_load;
+    logic        res_power_load;
+    logic        raw_power_clk;
+    logic        res_power_clk;
+    logic        keep_threshold_load;
+    logic        keep_threshold_clk;
 
     // Start a run at the end of an eligible block
     assign run_start = tx_valid && tx_last && tx_eligible && !run_busy;
@@ -141,7 +152,14 @@ module mulgara_tap_control (
     end
 
     // Capture the parameters at the start
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    mulgara_clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (run_start),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             run_adapt <= 1'b0;
             run_mu <= 4'd0;
@@ -149,7 +167,7 @@ module mulgara_tap_control (
             run_alarm_raw_threshold <= 8'd0;
             run_alarm_res_threshold <= 8'd0;
             run_power_floor <= 16'd0;
-        end else if (run_start) begin
+        end else begin
             run_adapt <= adapt_enable;
             run_mu <= mu;
             run_keep <= keep;
@@ -182,28 +200,69 @@ module mulgara_tap_control (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Open the best peak gates for every found peak of their pass
+    // The comparisons are too deep to reach a gate's latch in time, so they stay load enables behind the gates.
+    assign raw_best_open = run_start || (peak_valid && peak_found && !peak_path);
+    assign res_best_open = run_start || (peak_valid && peak_found && peak_path);
+
+    mulgara_clock_gate u_raw_best_gate (
+        .clk         (clk),
+        .enable      (raw_best_open),
+        .test_enable (scan_en),
+        .gated_clk   (raw_best_clk)
+    );
+
+    mulgara_clock_gate u_res_best_gate (
+        .clk         (clk),
+        .enable      (res_best_open),
+        .test_enable (scan_en),
+        .gated_clk   (res_best_clk)
+    );
+
+    always_ff @(posedge raw_best_clk) begin
         if (run_start) begin
             raw_best_lag <= 9'd0;
             raw_best_mag <= 17'd0;
+        end else if (raw_better) begin
+            raw_best_lag <= peak_lag;
+            raw_best_mag <= peak_mag;
+        end
+    end
+
+    always_ff @(posedge res_best_clk) begin
+        if (run_start) begin
             res_best_lag <= 9'd0;
             res_best_mag <= 17'd0;
-        end else if (peak_valid && peak_found) begin
-            if (!peak_path && raw_better) begin
-                raw_best_lag <= peak_lag;
-                raw_best_mag <= peak_mag;
-            end
-            if (peak_path && res_better) begin
-                res_best_lag <= peak_lag;
-                res_best_mag <= peak_mag;
-            end
+        end else if (res_better) begin
+            res_best_lag <= peak_lag;
+            res_best_mag <= peak_mag;
         end
-        if (power_valid && !power_path) begin
-            raw_power_run <= power;
-        end
-        if (power_valid && power_path) begin
-            res_power_run <= power;
-        end
+    end
+
+    // Take the block powers
+    assign raw_power_load = power_valid && !power_path;
+    assign res_power_load = power_valid && power_path;
+
+    mulgara_clock_gate u_raw_power_gate (
+        .clk         (clk),
+        .enable      (raw_power_load),
+        .test_enable (scan_en),
+        .gated_clk   (raw_power_clk)
+    );
+
+    mulgara_clock_gate u_res_power_gate (
+        .clk         (clk),
+        .enable      (res_power_load),
+        .test_enable (scan_en),
+        .gated_clk   (res_power_clk)
+    );
+
+    always_ff @(posedge raw_power_clk) begin
+        raw_power_run <= power;
+    end
+
+    always_ff @(posedge res_power_clk) begin
+        res_power_run <= power;
     end
 
     // Sort the residual pass peaks
@@ -305,6 +364,7 @@ module mulgara_tap_control (
     mulgara_threshold_multiplier u_threshold_multiplier (
         .clk          (clk),
         .core_rst_n   (core_rst_n),
+        .scan_en      (scan_en),
         .start        (multiplier_start),
         .multiplicand (multiplicand),
         .multiplier   (multiplier),
@@ -312,13 +372,27 @@ module mulgara_tap_control (
         .done         (multiplier_done)
     );
 
+    // Hold the keep threshold for the update
+    assign keep_threshold_load = multiplier_done && threshold_step == 2'd0;
+
+    mulgara_clock_gate u_keep_threshold_gate (
+        .clk         (clk),
+        .enable      (keep_threshold_load),
+        .test_enable (scan_en),
+        .gated_clk   (keep_threshold_clk)
+    );
+
+    always_ff @(posedge keep_threshold_clk) begin
+        keep_threshold <= threshold_product;
+    end
+
+    // Compare the best peaks with the alarm thresholds
     always_ff @(posedge clk) begin
-        if (multiplier_done) begin
-            case (threshold_step)
-                2'd0: keep_threshold <= threshold_product;
-                2'd1: raw_alarm_next <= {raw_best_mag, 8'd0} >= {1'b0, threshold_product};
-                default: res_alarm_next <= {res_best_mag, 8'd0} >= {1'b0, threshold_product};
-            endcase
+        if (multiplier_done && threshold_step == 2'd1) begin
+            raw_alarm_next <= {raw_best_mag, 8'd0} >= {1'b0, threshold_product};
+        end
+        if (multiplier_done && threshold_step >= 2'd2) begin
+            res_alarm_next <= {res_best_mag, 8'd0} >= {1'b0, threshold_product};
         end
     end
 

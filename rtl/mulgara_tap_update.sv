@@ -18,6 +18,8 @@ module mulgara_tap_update (
 );
 
     logic              bank_clk;
+    logic              apply_load;
+    logic              apply_clk;
     logic [4:0]        window;
     logic [3:0]        position;
     logic [15:0][8:0]  tap_delay;
@@ -155,14 +157,22 @@ module mulgara_tap_update (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (busy && window_end) begin
-            apply_take <= !decided_match;
-            apply_tap <= decided_match ? decided_match_tap : decided_weak_tap;
-            apply_lag <= entry_lag;
-            apply_step_re <= held_step_re;
-            apply_step_im <= step;
-        end
+    // Hold the decision through the next window
+    assign apply_load = busy && window_end;
+
+    mulgara_clock_gate u_apply_gate (
+        .clk         (clk),
+        .enable      (apply_load),
+        .test_enable (scan_en),
+        .gated_clk   (apply_clk)
+    );
+
+    always_ff @(posedge apply_clk) begin
+        apply_take <= !decided_match;
+        apply_tap <= decided_match ? decided_match_tap : decided_weak_tap;
+        apply_lag <= entry_lag;
+        apply_step_re <= held_step_re;
+        apply_step_im <= step;
     end
 
     // Step or take the tap as it passes the head

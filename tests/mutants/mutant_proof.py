@@ -35,10 +35,8 @@ TAP_CONTROL_FILES = [
     "rtl/mulgara_tap_control.sv",
 ]
 
-RUN_KEEP_BLOCK = """    always_ff @(posedge clk) begin
-        if (run_start) begin
-            run_keep <= {value};
-        end
+RUN_KEEP_BLOCK = """    always_ff @(posedge run_clk) begin
+        run_keep <= {value};
     end
 
     // Keep the block peaks and the powers
@@ -118,7 +116,7 @@ def slot_compare(mask):
 PROOFS = {
     "run_keep": {
         "kind": "miter",
-        "mutant": "rtl/mulgara_tap_control.sv:144: u_tapctl.run_keep is never reset",
+        "mutant": "rtl/mulgara_tap_control.sv:162: u_tapctl.run_keep is never reset",
         "unit": "mulgara_tap_control",
         "parameters": {},
         "files": TAP_CONTROL_FILES,
