@@ -172,6 +172,7 @@ module mulgara #(
     mulgara_front_end u_front (
         .clk           (clk),
         .core_rst_n    (core_rst_n),
+        .scan_en       (scan_en),
         .rx_valid      (rx_valid),
         .rx_i          (rx_i),
         .rx_q          (rx_q),

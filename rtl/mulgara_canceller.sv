@@ -31,6 +31,8 @@ module mulgara_canceller (
     logic [8:0]   write_address;
     logic         history_full;
     logic         tap_clk;
+    logic         write_address_clk;
+    logic         estimate_clk;
     logic [3:0]   read_tap;
     logic [8:0]   read_delay;
     logic         read_zero;
@@ -107,11 +109,18 @@ module mulgara_canceller (
     end
 
     // Track the write pointer and the fill state
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    mulgara_clock_gate u_write_address_gate (
+        .clk         (clk),
+        .enable      (write_slot),
+        .test_enable (scan_en),
+        .gated_clk   (write_address_clk)
+    );
+
+    always_ff @(posedge write_address_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             write_address <= 9'd0;
             history_full <= 1'b0;
-        end else if (write_slot) begin
+        end else begin
             write_address <= write_address + 9'd1;
             if (write_address == 9'd511) begin
                 history_full <= 1'b1;
@@ -240,11 +249,18 @@ module mulgara_canceller (
     end
 
     // Load the estimate
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    mulgara_clock_gate u_estimate_gate (
+        .clk         (clk),
+        .enable      (estimate_load),
+        .test_enable (scan_en),
+        .gated_clk   (estimate_clk)
+    );
+
+    always_ff @(posedge estimate_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             est_i <= 37'd0;
             est_q <= 37'd0;
-        end else if (estimate_load) begin
+        end else begin
             est_i <= accumulator_i;
             est_q <= accumulator_q;
         end

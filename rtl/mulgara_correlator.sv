@@ -59,24 +59,45 @@ module mulgara_correlator #(
 
     // Capture the run
     logic       active;
+    logic       start_window;
+    logic       capture_clk;
     logic [8:0] minimum_lag;
     logic [1:0] block;
     logic [1:0] raw_blocks_written;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            active      <= 1'b0;
+            active       <= 1'b0;
+            start_window <= 1'b0;
+        end else begin
+            start_window <= raw_valid;
+            if (run_start) begin
+                active <= 1'b1;
+            end else if (profile_done) begin
+                active <= 1'b0;
+            end
+        end
+    end
+
+    // run_start comes through the tap control's logic, too late for a gate enable. A run starts only with a transmit
+    // sample, so the gate opens on this copy of tx_valid and run_start stays the load enable.
+    mulgara_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (start_window),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             hold_active <= 1'b0;
         end else if (run_start) begin
-            active      <= 1'b1;
             hold_active <= hold;
-        end else if (profile_done) begin
-            active <= 1'b0;
         end
     end
 
     // The raw buffer has counted the block's last sample just before run_start, so its block count is one ahead
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
         if (run_start) begin
             minimum_lag <= (min_lag == 9'd0) ? 9'd1 : min_lag;
             block       <= raw_blocks_written - 2'd1;
@@ -242,6 +263,8 @@ module mulgara_correlator #(
     logic [2:0] word_take;
     logic [1:0] word_last;
     logic       range_end;
+    logic       pointer_clk;
+    logic       base_clk;
 
     assign delayed_request = delayed_on && delayed_space;
     assign delayed_grant   = delayed_path ? res_grant[1] : raw_grant[1];
@@ -252,19 +275,21 @@ module mulgara_correlator #(
     assign word_last       = delayed_pointer[1:0] + word_take[1:0] - 2'd1;
     assign range_end       = delayed_remaining == 9'(word_take);
 
-    always_ff @(posedge run_clk or negedge core_rst_n) begin
+    // Step through each range
+    // The grant passes through the history arbiters, so the gate opens on the request and the grant stays the load
+    // enable.
+    mulgara_clock_gate u_pointer_gate (
+        .clk         (run_clk),
+        .enable      (run_init || delayed_request),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            delayed_on        <= 1'b0;
-            delayed_path      <= 1'b0;
-            delayed_pass      <= '0;
-            delayed_base      <= '0;
             delayed_pointer   <= '0;
             delayed_remaining <= '0;
         end else if (run_init) begin
-            delayed_on        <= 1'b1;
-            delayed_path      <= 1'b0;
-            delayed_pass      <= '0;
-            delayed_base      <= path_start + 10'(LANES);
             delayed_pointer   <= path_start;
             delayed_remaining <= 9'(LANES + 255);
         end else if (delayed_grant) begin
@@ -272,17 +297,44 @@ module mulgara_correlator #(
                 delayed_pointer   <= delayed_pointer + 10'(word_take);
                 delayed_remaining <= delayed_remaining - 9'(word_take);
             end else if (delayed_pass != 5'(PASSES - 1)) begin
-                delayed_pass      <= delayed_pass + 5'd1;
-                delayed_base      <= delayed_base + 10'(LANES);
                 delayed_pointer   <= delayed_base + 10'(LANES);
                 delayed_remaining <= 9'd255;
             end else begin
-                delayed_pass      <= '0;
-                delayed_path      <= 1'b1;
-                delayed_on        <= !delayed_path;
-                delayed_base      <= path_start + 10'(LANES);
                 delayed_pointer   <= path_start;
                 delayed_remaining <= 9'(LANES + 255);
+            end
+        end
+    end
+
+    // Move to the next range
+    // A range ends on a grant that takes at most four bytes, so the gate opens while four or fewer remain.
+    mulgara_clock_gate u_base_gate (
+        .clk         (run_clk),
+        .enable      (run_init || (delayed_remaining <= 9'd4)),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            delayed_on   <= 1'b0;
+            delayed_path <= 1'b0;
+            delayed_pass <= '0;
+            delayed_base <= '0;
+        end else if (run_init) begin
+            delayed_on   <= 1'b1;
+            delayed_path <= 1'b0;
+            delayed_pass <= '0;
+            delayed_base <= path_start + 10'(LANES);
+        end else if (delayed_grant && range_end) begin
+            if (delayed_pass != 5'(PASSES - 1)) begin
+                delayed_pass <= delayed_pass + 5'd1;
+                delayed_base <= delayed_base + 10'(LANES);
+            end else begin
+                delayed_pass <= '0;
+                delayed_path <= 1'b1;
+                delayed_on   <= !delayed_path;
+                delayed_base <= path_start + 10'(LANES);
             end
         end
     end
@@ -296,6 +348,7 @@ module mulgara_correlator #(
     mulgara_history u_raw_history (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .sample_valid    (raw_valid),
         .sample          (raw_sample),
         .blocks_written  (raw_blocks_written),
@@ -314,6 +367,7 @@ module mulgara_correlator #(
     mulgara_history u_res_history (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .sample_valid    (res_valid),
         .sample          (res_sample),
         .blocks_written  (),
@@ -336,6 +390,7 @@ module mulgara_correlator #(
     mulgara_sample_fifo u_current_fifo (
         .clk           (run_clk),
         .core_rst_n    (core_rst_n),
+        .scan_en       (scan_en),
         .reserve       (current_grant),
         .reserve_first (2'd0),
         .reserve_last  (2'd3),
@@ -349,6 +404,7 @@ module mulgara_correlator #(
     mulgara_sample_fifo u_delayed_fifo (
         .clk           (run_clk),
         .core_rst_n    (core_rst_n),
+        .scan_en       (scan_en),
         .reserve       (delayed_grant),
         .reserve_first (delayed_pointer[1:0]),
         .reserve_last  (word_last),

@@ -3,6 +3,7 @@
 module mulgara_front_end (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        rx_valid,
     input  logic [15:0] rx_i,
     input  logic [15:0] rx_q,
@@ -34,6 +35,7 @@ module mulgara_front_end (
     logic [3:0]  res_level_q;
     logic [7:0]  sample_index;
     logic [1:0]  block_count;
+    logic        transmit_clk;
 
     // Register the receive pins
     always_ff @(posedge clk or negedge core_rst_n) begin
@@ -89,30 +91,39 @@ module mulgara_front_end (
     );
 
     // Load the transmit registers
-    always_ff @(posedge clk) begin
-        if (raw_valid) begin
-            tx_i <= cancelled_i;
-            tx_q <= cancelled_q;
+    mulgara_clock_gate u_transmit_gate (
+        .clk         (clk),
+        .enable      (raw_valid),
+        .test_enable (scan_en),
+        .gated_clk   (transmit_clk)
+    );
+
+    always_ff @(posedge transmit_clk) begin
+        tx_i <= cancelled_i;
+        tx_q <= cancelled_q;
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            tx_valid <= 1'b0;
+        end else begin
+            tx_valid <= raw_valid;
         end
     end
 
     // Count samples and blocks
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge transmit_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            tx_valid <= 1'b0;
             tx_last <= 1'b0;
             tx_eligible <= 1'b0;
             sample_index <= 8'd0;
             block_count <= 2'd0;
         end else begin
-            tx_valid <= raw_valid;
-            if (raw_valid) begin
-                tx_last <= sample_index == 8'd255;
-                tx_eligible <= block_count[1];
-                sample_index <= sample_index + 8'd1;
-                if (sample_index == 8'd255 && !block_count[1]) begin
-                    block_count <= block_count + 2'd1;
-                end
+            tx_last <= sample_index == 8'd255;
+            tx_eligible <= block_count[1];
+            sample_index <= sample_index + 8'd1;
+            if (sample_index == 8'd255 && !block_count[1]) begin
+                block_count <= block_count + 2'd1;
             end
         end
     end

@@ -3,6 +3,7 @@
 module mulgara_history (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        sample_valid,
     input  logic [7:0]  sample,
     output logic [1:0]  blocks_written,
@@ -20,15 +21,23 @@ module mulgara_history (
 
     // Count the samples
     logic [9:0] count;
+    logic       count_clk;
     logic       write_now;
 
     assign write_now      = sample_valid && count[1:0] == 2'd3;
     assign blocks_written = count[9:8];
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    mulgara_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (sample_valid),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             count <= '0;
-        end else if (sample_valid) begin
+        end else begin
             count <= count + 10'd1;
         end
     end
@@ -42,8 +51,6 @@ module mulgara_history (
     end
 
     // Register the SRAM port
-    // The write data register doubles as the packing register. Each sample lands in its byte, and the fourth one
-    // writes the word.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             sram_select <= 1'b0;
@@ -60,11 +67,28 @@ module mulgara_history (
         end else begin
             sram_address <= read_grant[1] ? read_address[15:8] : read_address[7:0];
         end
-        for (int slot = 0; slot < 4; slot++) begin
-            if (sample_valid && count[1:0] == 2'(slot)) begin
-                sram_write_data[8*slot +: 8] <= sample;
-            end
+    end
+
+    // Pack the samples
+    // The write data register doubles as the packing register. Each sample lands in its byte, and the fourth one
+    // writes the word.
+    logic [3:0] byte_clk;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_byte
+        logic [7:0] stored;
+
+        mulgara_clock_gate u_byte_gate (
+            .clk         (clk),
+            .enable      (sample_valid && count[1:0] == 2'(slot)),
+            .test_enable (scan_en),
+            .gated_clk   (byte_clk[slot])
+        );
+
+        always_ff @(posedge byte_clk[slot]) begin
+            stored <= sample;
         end
+
+        assign sram_write_data[8*slot +: 8] = stored;
     end
 
     // Register the read data at the macro

@@ -87,11 +87,20 @@ module mulgara_reduction #(
     logic signed [9:0] context_base;
     logic              context_last;
     logic              finish;
+    logic              context_clk;
 
     assign context_last = context_pass == 5'(PASSES - 1);
     assign finish       = running && step == 6'(FINISH_STEP);
 
-    always_ff @(posedge run_clk or negedge core_rst_n) begin
+    // The context keeps its load enable, so that it holds when scan_en opens the gate.
+    mulgara_clock_gate u_context_gate (
+        .clk         (run_clk),
+        .enable      (run_init || finish),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             context_path <= 1'b0;
             context_pass <= '0;
@@ -136,15 +145,25 @@ module mulgara_reduction #(
     logic signed [16:0] exit_im;
     logic signed [25:0] sum_re;
     logic signed [25:0] sum_im;
+    logic               sum_clear;
+    logic               sum_clk;
 
-    assign exit_re = shadow_exit[33:17];
-    assign exit_im = shadow_exit[16:0];
+    assign exit_re   = shadow_exit[33:17];
+    assign exit_im   = shadow_exit[16:0];
+    assign sum_clear = load_seen && context_pass == '0;
 
-    always_ff @(posedge run_clk) begin
-        if (load_seen && context_pass == '0) begin
+    mulgara_clock_gate u_sum_gate (
+        .clk         (run_clk),
+        .enable      (sum_clear || exit_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        if (sum_clear) begin
             sum_re <= '0;
             sum_im <= '0;
-        end else if (exit_valid) begin
+        end else begin
             sum_re <= sum_re + 26'(exit_re);
             sum_im <= sum_im + 26'(exit_im);
         end
@@ -152,19 +171,26 @@ module mulgara_reduction #(
 
     // Capture the zero-lag power
     logic power_here;
+    logic zero_lag_clk;
 
     assign power_here = draining && exit_lag == '0;
 
-    always_ff @(posedge run_clk) begin
-        if (power_here) begin
-            power      <= exit_re[15:0];
-            power_path <= context_path;
-        end
+    mulgara_clock_gate u_zero_lag_gate (
+        .clk         (run_clk),
+        .enable      (power_here),
+        .test_enable (scan_en),
+        .gated_clk   (zero_lag_clk)
+    );
+
+    always_ff @(posedge zero_lag_clk) begin
+        power      <= exit_re[15:0];
+        power_path <= context_path;
     end
 
     // Update the path means
     logic signed [16:0] mean_re [2];
     logic signed [16:0] mean_im [2];
+    logic [1:0]         mean_clk;
 
     function automatic logic signed [16:0] mean_of(input logic signed [25:0] sum);
         logic round_up;
@@ -172,16 +198,29 @@ module mulgara_reduction #(
         return sum[25:9] + 17'(round_up);
     endfunction
 
-    always_ff @(posedge run_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            mean_re[0] <= '0;
-            mean_im[0] <= '0;
-            mean_re[1] <= '0;
-            mean_im[1] <= '0;
-        end else if (finish && context_last) begin
-            mean_re[context_path] <= mean_of(sum_re);
-            mean_im[context_path] <= mean_of(sum_im);
+    for (genvar path = 0; path < 2; path++) begin : g_mean
+        logic signed [16:0] stored_re;
+        logic signed [16:0] stored_im;
+
+        mulgara_clock_gate u_mean_gate (
+            .clk         (run_clk),
+            .enable      (finish && context_last && context_path == 1'(path)),
+            .test_enable (scan_en),
+            .gated_clk   (mean_clk[path])
+        );
+
+        always_ff @(posedge mean_clk[path] or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                stored_re <= '0;
+                stored_im <= '0;
+            end else begin
+                stored_re <= mean_of(sum_re);
+                stored_im <= mean_of(sum_im);
+            end
         end
+
+        assign mean_re[path] = stored_re;
+        assign mean_im[path] = stored_im;
     end
 
     // Subtract the mean
@@ -251,6 +290,7 @@ module mulgara_reduction #(
     logic signed [16:0] best_re;
     logic signed [16:0] best_im;
     logic               take;
+    logic               best_clk;
 
     assign take = second_valid && second_lag >= minimum_lag && (!best_found || magnitude > best_mag);
 
@@ -264,7 +304,16 @@ module mulgara_reduction #(
         end
     end
 
-    always_ff @(posedge run_clk) begin
+    // The comparisons behind take are too deep for a gate enable. A peak is taken only from a valid magnitude, so the
+    // gate opens on second_valid and take stays the load enable.
+    mulgara_clock_gate u_best_gate (
+        .clk         (run_clk),
+        .enable      (second_valid),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
         if (take) begin
             best_lag <= second_lag;
             best_mag <= magnitude;

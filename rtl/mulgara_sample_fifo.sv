@@ -3,6 +3,7 @@
 module mulgara_sample_fifo (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        reserve,
     input  logic [1:0]  reserve_first,
     input  logic [1:0]  reserve_last,
@@ -24,12 +25,13 @@ module mulgara_sample_fifo (
     logic [1:0]  push_slot;
     logic [2:0]  reserved;
     logic        word_done;
+    logic [3:0]  word_clk;
 
     assign word_done = pop && first[head] == last[head];
     assign space     = reserved != 3'd4;
     assign sample    = word[head][8*first[head] +: 8];
 
-    // Fill the slots
+    // Track the byte ranges
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
             if (reserve && reserve_slot == 2'(k)) begin
@@ -38,10 +40,25 @@ module mulgara_sample_fifo (
             end else if (pop && head == 2'(k)) begin
                 first[k] <= first[k] + 2'd1;
             end
-            if (push && push_slot == 2'(k)) begin
-                word[k] <= push_word;
-            end
         end
+    end
+
+    // Store the returned words
+    for (genvar k = 0; k < 4; k++) begin : g_word
+        logic [31:0] stored;
+
+        mulgara_clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (push && push_slot == 2'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk[k])
+        );
+
+        always_ff @(posedge word_clk[k]) begin
+            stored <= push_word;
+        end
+
+        assign word[k] = stored;
     end
 
     // Move the pointers

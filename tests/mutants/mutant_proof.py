@@ -159,7 +159,7 @@ PROOFS = {
     },
     "current_fifo": {
         "kind": "miter",
-        "mutant": "rtl/mulgara_sample_fifo.sv:35: in u_corr.u_current_fifo, bit 1 of the constant 2'(k) inverted "
+        "mutant": "rtl/mulgara_sample_fifo.sv:37: in u_corr.u_current_fifo, bit 1 of the constant 2'(k) inverted "
                   "for k = 3",
         "unit": "mulgara_correlator",
         "parameters": {"LANES": 16},
