@@ -38,7 +38,8 @@ SCAN_SETTINGS = FLOW_SDC SCAN_CHAINS
 PDN_SETTINGS = FLOW_SDC
 GPL_SETTINGS = FLOW_SDC PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TIE_MAX_FANOUT TIE_MAX_DISTANCE TREE_MIN_LOADS \
-    TREE_FANOUT TREE_BUFFERS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    TREE_FANOUT TREE_BUFFERS SPARE_GRID SPARE_CELLS SPARE_TIE_FANOUT SPARE_CLOCK_PORT FLOW_SDC MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER
 
 # Stamp a stage's inputs
 # A stamp holds the sha256 of the stage's inputs and its settings, and is rewritten only when they change, so that a
@@ -83,7 +84,8 @@ $(FLOW_OUT)/gpl.stamp: $(PDN_DB) flow-stamps
 	    $(FLOW_CONSTRAINTS),$(GPL_SETTINGS))
 
 $(FLOW_OUT)/place.stamp: $(GPL_DB) flow-stamps
-	$(call flow_stamp,$(GPL_DB) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_CONSTRAINTS),$(PLACE_SETTINGS))
+	$(call flow_stamp,$(GPL_DB) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/load.tcl \
+	    $(FLOW_CONSTRAINTS),$(PLACE_SETTINGS))
 
 $(FLOW_OUT)/image.stamp: $(PLACE_DB) flow-stamps
 	$(call flow_stamp,$(LAYOUT_DEF) $(FLOW_SCRIPTS)/layout_image.py,)
@@ -150,5 +152,7 @@ test-check-floorplan: $(FLOORPLAN_DB) $(FLOORPLAN_CHECK_DB)
 	@grep "^FAIL" $(FLOW_OUT)/tests/turned_macro.log
 	@grep -q "^FAIL  u_raw_hist/u_macro is R0, wants MX" $(FLOW_OUT)/tests/turned_macro.log
 	@echo "the check failed the turned macro, as it should"
+
+include $(FLOW_DIR)/eco_trial.mk
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -100,6 +100,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 
+# Add the spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 # Legalize and connect the new cells' supplies
 detailed_placement
 optimize_mirroring
