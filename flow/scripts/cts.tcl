@@ -32,9 +32,12 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets"
 
 # Build the trees
+# A leaf drives at most 8 clock pins within 60 um, which the smaller leaf cell does at a lower internal power than the
+# tree's trunk cell. The tree builder's dummy loads drive nothing, so they are left out.
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+    -sink_clustering_buffer $::env(CTS_LEAF_CELL) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Split the clock nets over the fanout limit
@@ -281,15 +284,25 @@ foreach gate [lsort [dict keys $offsets]] {
 # Balance the trees against each other
 # clk and aclk come from one source and are timed as synchronous, so the earlier tree gets a chain of buffers at its
 # root. The buffers stand by turns at the root and a fixed distance away, so that wire makes up part of each step as it
-# does in the trees, and the steps scale from corner to corner as the trees do. The chain grows until the early tree
-# turns late at every corner, and is then cut back to the length with the smallest gap at the worse corner.
+# does in the trees, and the steps scale from corner to corner as the trees do. The gap is taken against the one
+# between the clocks' insertion targets, since the chip expects aclk about 0.1 ns ahead of clk as in release 1.0. The
+# chain grows until the early tree turns late at every corner, and is then cut back to the length with the smallest gap
+# at the worse corner.
+set insertion_targets {}
+foreach {clock targets} $::env(CTS_INSERTION_TARGETS) {
+    foreach corner $::env(CORNERS) target $targets {
+        dict set insertion_targets $clock $corner [expr {$target * 1e-9}]
+    }
+}
+
 proc tree_gaps {} {
     set arrivals [register_clock_arrivals]
     set clocks [lmap clock [all_clocks] {get_name $clock}]
     set gaps {}
     foreach corner $::env(CORNERS) {
         set means [lmap clock $clocks {mean_of [arrival_values $arrivals $clock $corner]}]
-        dict set gaps $corner [expr {[lindex $means 0] - [lindex $means 1]}]
+        set offsets [lmap clock $clocks {dict get $::insertion_targets $clock $corner}]
+        dict set gaps $corner [expr {[lindex $means 0] - [lindex $means 1] - [lindex $offsets 0] + [lindex $offsets 1]}]
         puts [format "cts: %s corner, mean arrivals %s" $corner \
             [join [lmap clock $clocks mean $means {format "%s %.3f ns" $clock [expr {$mean * 1e9}]}] ", "]]
     }
@@ -323,8 +336,46 @@ foreach buffer [lreverse [lrange $chain $best end]] {
     unbuffer_net $buffer
 }
 estimate_parasitics -placement
-puts [format "cts: %d balance buffers on %s, trees %.0f ps apart at the worse corner" $best $early \
+puts [format "cts: %d balance buffers on %s, trees %.0f ps off their targets' spacing at the worse corner" $best $early \
     [expr {[lindex $widths $best] * 1e12}]]
+
+# Bring each tree's mean insertion delay back to release 1.0's
+# The chip balances its own tree to the means in the integration notes, so each clock gets a chain of delay cells at
+# its port. The chain grows until the mean passes its target at every corner, and is then cut back to the length with
+# the smallest miss at the worse corner. The targets are release 1.0's means at this stage, which extraction took to
+# the figures of the notes.
+proc tree_misses {clock targets} {
+    set arrivals [register_clock_arrivals]
+    set misses {}
+    foreach corner $::env(CORNERS) target $targets {
+        set mean [mean_of [arrival_values $arrivals $clock $corner]]
+        dict set misses $corner [expr {$mean - $target * 1e-9}]
+    }
+    puts "cts: $clock [join [lmap {corner miss} $misses {format {%s %+.0f ps} $corner [expr {$miss * 1e12}]}] {, }]\
+        from the target"
+    return $misses
+}
+
+foreach {clock targets} $::env(CTS_INSERTION_TARGETS) {
+    set root_net [[$block findBTerm $clock] getNet]
+    set location [bterm_center [$block findBTerm $clock]]
+    set misses [tree_misses $clock $targets]
+    set widths [list [tcl::mathfunc::max {*}[lmap {corner miss} $misses {expr {abs($miss)}}]]]
+    set chain {}
+    for {set step 0} {$step < 60 && [tcl::mathfunc::min {*}[dict values $misses]] < 0} {incr step} {
+        lappend chain [buffer_net $root_net $::env(CTS_DELAY_CELL) "clock_delay_${clock}_$step" $location]
+        estimate_parasitics -placement
+        set misses [tree_misses $clock $targets]
+        lappend widths [tcl::mathfunc::max {*}[lmap {corner miss} $misses {expr {abs($miss)}}]]
+    }
+    set best [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    foreach buffer [lreverse [lrange $chain $best end]] {
+        unbuffer_net $buffer
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d delay cells at %s, mean %.0f ps from its target at the worse corner" $best $clock \
+        [expr {[lindex $widths $best] * 1e12}]]
+}
 detailed_placement
 
 # Time against the built trees
