@@ -288,6 +288,17 @@ reduction pipeline while no run is busy, and the tap banks and tap control excep
 due. Each gate stays open while its unit is busy or its pipeline still holds valid data, so the reduction drains its
 last pass, profile done is raised and the tap copy completes.
 
+Below these 12 unit gates, every register bank of 8 or more flops whose load enable is high in under half the
+workload's cycles has a gate of its own, 51 in all, so the block holds 63 gates. A bank gate hangs from ``clk``,
+``aclk`` or a unit gate's output, never deeper. Its enable is the bank's load enable, or the load enable or the clear
+where the bank has a synchronous clear. Each gate's enable must settle before the gate's clock rises, and the gate is
+clocked earlier than its flops, so an enable comes from a flop or a few gates after one. Where the exact enable needs
+long logic (a comparison, or a count compare), the gate opens on a wider condition that a flop gives a cycle earlier,
+and the exact condition stays as a load enable behind the gate. A gate whose flops have a reset value other than zero
+also opens while its domain's reset is asserted. The flops reset asynchronously in silicon, but a simulator acts on the
+reset's falling edge or a clock edge, and a reset that is already low at time zero would otherwise leave them unknown.
+The canceller's MAC pipeline runs ungated, because an overrun abandons and restarts it at any cycle.
+
 Floorplan and clocking
 ----------------------
 
