@@ -336,8 +336,34 @@ foreach buffer [lreverse [lrange $chain $best end]] {
     unbuffer_net $buffer
 }
 estimate_parasitics -placement
+set best_width [lindex $widths $best]
+
+# Slide the last far buffer toward the root
+# A far buffer adds its wire's delay out and back, about 280 ps at the slow corner, which is far coarser than the
+# chip's allowance. Moving it nearer the root takes off as much of that as the gap needs.
+set far {}
+for {set index 1} {$index < $best} {incr index 2} {
+    lappend far [lindex $chain $index]
+}
+if {[llength $far]} {
+    set buffer [lindex $far end]
+    set best_x $away_x
+    foreach fraction {0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9} {
+        set x [expr {round($root_x + $fraction * ($away_x - $root_x))}]
+        $buffer setLocation $x $root_y
+        estimate_parasitics -placement
+        set width [widest_gap [tree_gaps]]
+        if {$width < $best_width} {
+            set best_width $width
+            set best_x $x
+        }
+    }
+    $buffer setLocation $best_x $root_y
+    estimate_parasitics -placement
+    puts [format "cts: %s placed %.0f um from the root" [$buffer getName] [micron [expr {abs($best_x - $root_x)}]]]
+}
 puts [format "cts: %d balance buffers on %s, trees %.0f ps off their targets' spacing at the worse corner" $best $early \
-    [expr {[lindex $widths $best] * 1e12}]]
+    [expr {$best_width * 1e12}]]
 
 # Bring each tree's mean insertion delay back to release 1.0's
 # The chip balances its own tree to the means in the integration notes, so each clock gets a chain of delay cells at
