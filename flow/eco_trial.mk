@@ -10,6 +10,8 @@ export ECO_TRIAL_DEF = $(ECO_TRIAL_DIR)/6_final.def
 export ECO_TRIAL_NETLIST = $(ECO_TRIAL_DIR)/6_final.v
 ECO_TRIAL_GDS = $(ECO_TRIAL_DIR)/6_final.gds
 ECO_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+ECO_DRC_REPORT = $(ECO_TRIAL_DIR)/drc/6_final_$(DESIGN_NAME)_full.lyrdb
+ECO_DRC_MACRO_RULES = metal1_pin_Offgrid
 
 # Trial settings
 # The trial takes the cluster nearest the middle of the core, and two flops within 60 um whose Q nets have 1 ns of
@@ -19,8 +21,9 @@ export ECO_TRIAL_RADIUS = 60
 export ECO_TRIAL_SLACK = 1.0
 export ECO_TRIAL_FANOUT = 8
 
-.PHONY: eco-trial eco-trial-metal eco-trial-scan eco-trial-drc test-eco-trial-metal check-spares test-check-spares
-eco-trial $(ECO_TRIAL_DIR)/% test-eco-trial-metal check-spares test-check-spares: SHELL := /bin/bash
+.PHONY: eco-trial eco-trial-metal eco-trial-scan eco-trial-drc test-eco-trial-metal test-eco-trial-drc
+.PHONY: check-spares test-check-spares
+eco-trial $(ECO_TRIAL_DIR)/% test-eco-trial-metal test-eco-trial-drc check-spares test-check-spares: SHELL := /bin/bash
 
 # Run the trial on a copy of the final database
 # The copy stays beside the trial, so that the comparison holds the trial to exactly the cells it started from.
@@ -62,12 +65,29 @@ eco-trial-metal: $(ECO_TRIAL_DB)
 eco-trial-scan: $(ECO_TRIAL_NETLIST) $(ECO_CHAIN_FILE)
 	python3 scripts/scan_shift_sim --netlist $(ECO_TRIAL_NETLIST) --chains $(ECO_CHAIN_FILE) --work $(ECO_TRIAL_DIR)/scan-sim
 
-# The kit's main rules, without density, which an unfilled block cannot meet
-eco-trial-drc: $(ECO_TRIAL_GDS)
+# Run the kit's main rules on the trial
+# Density is left out, since an unfilled block cannot meet it. The deck exits with 1 on any marker, so its run counts
+# as finished only when its log says that it found violations.
+$(ECO_DRC_REPORT): $(ECO_TRIAL_GDS)
 	@echo "=== eco trial: DRC of $(ECO_TRIAL_GDS)"
 	rm -rf $(ECO_TRIAL_DIR)/drc
-	$(PYTHON_EXE) $(ECO_DRC) --path $(ECO_TRIAL_GDS) --topcell $(DESIGN_NAME) --run_dir $(ECO_TRIAL_DIR)/drc \
-	    --mp $(FLOW_THREADS) --disable_extra_rules --no_density
+	set -o pipefail; $(PYTHON_EXE) $(ECO_DRC) --path $(ECO_TRIAL_GDS) --topcell $(DESIGN_NAME) \
+	    --run_dir $(ECO_TRIAL_DIR)/drc --mp $(FLOW_THREADS) --disable_extra_rules --no_density 2>&1 \
+	    | tee $(ECO_TRIAL_DIR)/drc.log; status=$$?; \
+	    if [ $$status -ne 0 ] && ! grep -q "DRC Check Failed: Violations were detected" $(ECO_TRIAL_DIR)/drc.log; then \
+	        echo "eco trial: the DRC run did not finish"; exit 1; fi
+	test -s $@
+
+# Judge the markers
+# The kit's SRAM layouts draw their Metal1 pin shapes 1 nm off the 5 nm grid and break metal1_pin_Offgrid on their
+# own, so that rule's markers inside an SRAM are set aside and counted. Every other marker fails the trial.
+eco-trial-drc: $(ECO_DRC_REPORT) $(ECO_TRIAL_DB)
+	openroad -python -exit scripts/drc_markers.py --report $(ECO_DRC_REPORT) --database $(ECO_TRIAL_DB) \
+	    --macro-rules $(ECO_DRC_MACRO_RULES)
+
+# The marker check must fail on a marker moved into the core.
+test-eco-trial-drc: $(ECO_DRC_REPORT) $(ECO_TRIAL_DB)
+	bash tests/eco/stray_marker.sh $(ECO_DRC_REPORT) $(ECO_TRIAL_DB) $(ECO_TRIAL_DIR)/stray $(ECO_DRC_MACRO_RULES)
 
 # The comparison must fail on a trial with one cell moved and one added.
 test-eco-trial-metal: $(ECO_TRIAL_DB)
