@@ -178,7 +178,7 @@ proc repair_routed {route_args repair_timing violators} {
     puts "route repair: $touched nets changed, routing them again"
     # Leave a crowded gcell to the detailed router
     # The rerouted nets must fit beside every wire already laid, so the incremental global route can end with a few
-    # gcells over capacity (GRT-0116 at the north SRAMs' pins in r10). The detailed router clears such spots, and the
+    # gcells over capacity (GRT-0116 in r10, after 521 nets changed). The detailed router clears such spots, and the
     # stage still fails on any violation it leaves.
     global_route -end_incremental -allow_congestion
     detailed_route {*}$route_args
