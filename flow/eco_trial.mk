@@ -102,3 +102,10 @@ check-spares: $(SPARES_CHECK_DB) $(ECO_CHAIN_FILE)
 # The check must fail on an untied spare gate and on a spare flop missing from the chain table.
 test-check-spares: $(SPARES_CHECK_DB) $(ECO_CHAIN_FILE)
 	bash tests/spares/broken_spares.sh $(SPARES_CHECK_DB) $(ECO_CHAIN_FILE) build/spares-broken
+
+# List the spare cells and their places for the integration notes
+SPARE_LIST_OUT ?= build/spares.tsv
+
+.PHONY: spare-list
+spare-list: $(ECO_FINAL_DB)
+	SPARE_LIST_DB=$(ECO_FINAL_DB) SPARE_LIST_OUT=$(SPARE_LIST_OUT) openroad -no_init -exit scripts/spare_list.tcl
