@@ -21,9 +21,16 @@ the two output buffers change 521 nets, which lose their wires and are routed ag
 incremental global route ended with some gcells over capacity, and the flow stopped there, before the detailed router
 could try. Where the crowded gcells lay was not read, since the router writes no congestion report in this stage.
 
-The fix lets the incremental global route end over capacity (``-allow_congestion``) and leaves the rest to the
-detailed router, while the stage still fails on any violation that the router leaves. The repair script ran again by
-hand on r10's routed database with the fix, and went on past that point with the warning GRT-0115 instead.
+The change that followed lets the incremental global route end over capacity (``-allow_congestion``) and leaves the
+rest to the detailed router, while the stage still fails on any violation that the router leaves. The repair script
+ran again by hand on r10's routed database with that change. It went on past the global route with the warning
+GRT-0115, and then the detailed router refused the guides::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+So the change does not mend r10's database, and the cause of the crowding there is not known. The next run, whose
+clock tree differs from r10's only in the ``aclk`` balancing below, changed 730 nets in its repair, and its
+incremental global route and detailed route passed with no congestion warning and no violation.
 
 The tree stage also showed that the clock balancing chain could not place ``aclk``'s mean where release 1.0 had it:
 each far buffer of the chain adds about 280 ps at the slow corner, so the chain stopped 112 ps off the spacing of the
