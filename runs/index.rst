@@ -108,3 +108,13 @@ cause and the fix for each.
      - 0
      - 941,641
      - 60,269
+   * - r10
+     - 7a3d9f0 (release 1.1 changes)
+     - route repair, stopped (GRT-0116)
+     - +0.036 (routed)
+     - 0
+     - -0.090 (routed, before repair)
+     - 0
+     - not run
+     - not run
+     - not run
