@@ -408,7 +408,7 @@ def main():
             cause = "timing rebuffering"
         elif leaf.startswith("eco_buffer"):
             cause = "route repair limits"
-        elif leaf.startswith("fanout"):
+        elif leaf.startswith("fanout") or leaf.startswith("tree_buffer"):
             cause = "load-enable fanout" if (pins["S"] + pins["S0"] + pins["S1"]) * 2 > total else "logic fanout"
         else:
             cause = "unknown"
