@@ -70,6 +70,9 @@ export CORE_MARGIN = 10
 # The synthesis at 16 lanes gave 687,814 um2 of cells and the macros take 338,137 um2, so 46% needs a core of
 # 2,230,327 um2. With margins of 10.08 um (21 sites) and 11.34 um (3 rows) and a 3:2 die, the core snaps to whole
 # sites and rows at 1836.00 x 1213.38 um (46.05%), and the die is 1856.16 x 1236.06 um.
+# The floorplan check holds the core to the utilization at freeze, since later releases keep the outline whatever
+# their cells take.
+export FREEZE_CELL_AREA = 687814
 export CORE_WIDTH = 1836.00
 export CORE_HEIGHT = 1213.38
 export MACRO_GAP = 20

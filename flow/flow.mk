@@ -152,6 +152,10 @@ test-check-floorplan: $(FLOORPLAN_DB) $(FLOORPLAN_CHECK_DB)
 	@grep "^FAIL" $(FLOW_OUT)/tests/turned_macro.log
 	@grep -q "^FAIL  u_raw_hist/u_macro is R0, wants MX" $(FLOW_OUT)/tests/turned_macro.log
 	@echo "the check failed the turned macro, as it should"
+	@if FREEZE_CELL_AREA=500000 $(FLOORPLAN_CHECK) $(FLOORPLAN_CHECK_DB) > $(FLOW_OUT)/tests/small_freeze.log 2>&1; then \
+	    cat $(FLOW_OUT)/tests/small_freeze.log; echo "the check passed an outline sized for other cells"; exit 1; fi
+	@grep "^FAIL  starting utilization at freeze" $(FLOW_OUT)/tests/small_freeze.log
+	@echo "the check failed the outline sized for other cells, as it should"
 
 include $(FLOW_DIR)/eco_trial.mk
 
