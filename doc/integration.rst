@@ -16,21 +16,23 @@ that stand side by side on the north edge.
 In scan shift both clocks run at 25 MHz in phase, with ``test_mode`` and ``scan_en`` high.
 
 The block's trees add the insertion delays below from the clock pin to the registers. Balance your own tree to the
-mean of each. The figures come from the clock report (``make clock-report``) of run r09, the release run, with
-extracted parasitics and an ``sg13g2_buf_2`` driving each clock pin.
+mean of each. The figures come from the clock report (``make clock-report``) of run r12, the release run of version
+1.1, with extracted parasitics and an ``sg13g2_buf_2`` driving each clock pin. Version 1.1's means are later than
+version 1.0's (run r09) by the amounts in the last column, so a chip tree balanced to 1.0 must move by them.
 
-========  ======  =========  ========  =========  ========  =========
-clock     corner  registers  min (ns)  mean (ns)  max (ns)  skew (ns)
-========  ======  =========  ========  =========  ========  =========
-``clk``   slow    6,858      2.400     2.626      2.783     0.384
-``clk``   fast    6,858      0.991     1.091      1.148     0.157
-``aclk``  slow    162        2.538     2.555      2.612     0.075
-``aclk``  fast    162        1.009     1.021      1.044     0.035
-========  ======  =========  ========  =========  ========  =========
+========  ======  =========  ========  =========  ========  =========  ======================
+clock     corner  registers  min (ns)  mean (ns)  max (ns)  skew (ns)  mean against 1.0 (ns)
+========  ======  =========  ========  =========  ========  =========  ======================
+``clk``   slow    6,920      2.428     2.682      2.920     0.492      +0.056 (2.626)
+``clk``   fast    6,920      0.985     1.096      1.206     0.221      +0.005 (1.091)
+``aclk``  slow    162        2.645     2.704      2.770     0.125      +0.149 (2.555)
+``aclk``  fast    162        1.043     1.071      1.107     0.065      +0.050 (1.021)
+========  ======  =========  ========  =========  ========  =========  ======================
 
-The mean of ``aclk`` lies 0.071 ns before that of ``clk`` at the slow corner and 0.070 ns at the fast one, which the
-0.3 ns allowance between the clocks covers. The five SRAM clock pins hang on leaves of the ``clk`` tree and are clocked
-between 2.671 and 2.761 ns at the slow corner and between 1.113 and 1.141 ns at the fast one.
+The mean of ``aclk`` lies 0.021 ns after that of ``clk`` at the slow corner and 0.025 ns before it at the fast one,
+which the 0.3 ns allowance between the clocks covers. The five SRAM clock pins hang on leaves of the ``clk`` tree and
+are clocked between 2.591 and 2.689 ns at the slow corner and between 1.069 and 1.100 ns at the fast one. The
+registers count includes the 81 spare flops.
 
 Resets
 ------
@@ -66,24 +68,25 @@ Power
 which the block leaves free. The five SRAMs take their supplies from the block's grid. Signals use Metal2 to Metal5
 only.
 
-The figures below are sign-off's and the current density check's on run r09. The power comes from the activity of
-the testbench's workload run, simulated on the final netlist over 1.127 ms, at the typical corner (1.20 V, 25 C) with
-extracted parasitics. Glitch power is left out.
+The figures below are sign-off's and the current density check's on run r12 (version 1.1), beside run r09 (version
+1.0). The power comes from the activity of the testbench's workload run, simulated on the final netlist over
+1.127 ms, at the typical corner (1.20 V, 25 C) with extracted parasitics. Glitch power is left out.
 
-=========================================  ==============================================================
-item                                       r09
-=========================================  ==============================================================
-power, total                               27.08 mW
-clock tree                                 10.33 mW
-registers                                  12.16 mW
-logic                                      2.45 mW
-SRAMs                                      2.13 mW
-leakage (within the above)                 0.013 mW
-static IR drop, worst rail                 1.07 mV (0.09%), fed over the TopMetal1 pins with ideal supplies
-grid current density, worst layer          Metal1 at 31.9% of its DC limit (``VDD``), vias under 3%
-=========================================  ==============================================================
+=========================================  ==================================  ==================================
+item                                       r12 (version 1.1)                   r09 (version 1.0)
+=========================================  ==================================  ==================================
+power, total                               21.93 mW                            27.08 mW
+clock tree                                 8.53 mW                             10.33 mW
+registers                                  8.87 mW                             12.16 mW
+logic                                      2.40 mW                             2.45 mW
+SRAMs                                      2.13 mW                             2.13 mW
+leakage (within the above)                 0.012 mW                            0.013 mW
+static IR drop, worst rail                 0.82 mV (0.07%)                     1.07 mV (0.09%)
+grid current density, worst layer          Metal1 at 24.1% of its DC limit     Metal1 at 31.9% of its DC limit
+=========================================  ==================================  ==================================
 
-The IR drop leaves out the chip's own grid, so your share of the 3% budget is what is left after the block's 0.09%.
+The IR drop is fed over the TopMetal1 pins with ideal supplies and leaves out the chip's own grid, so your share of
+the 3% budget is what is left after the block's 0.07%.
 
 Sign-off checks
 ---------------
@@ -91,7 +94,7 @@ Sign-off checks
 The layout passed DRC with the kit's KLayout decks, the main rules (front end, back end and wells) and the extra
 rules, 862 rules in all, without the density rules. LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAMs are the kit's black boxes, and their pins and edges are checked. Both ran in sign-off of
-run r09.
+runs r09 and r12.
 
 Timing models
 -------------
@@ -116,19 +119,19 @@ Scan
 
 The block has eight scan chains, one from each ``scan_in[i]`` to the ``scan_out[i]`` of the same index. Every flop of
 the block is a scan flop (``sg13g2_sdfrbpq_1``), and the chains are stitched by placement after the clock tree is
-known.
+known. The counts of version 1.1 (run r12) below include the 81 spare flops, 5 to 14 a chain.
 
 =====  ==============  ===============  =====  ============================================================
 chain  input           output           flops  clock domains
 =====  ==============  ===============  =====  ============================================================
-0      ``scan_in[0]``  ``scan_out[0]``  877    161 ``aclk`` flops, the lockup latch, then 716 ``clk`` flops
-1      ``scan_in[1]``  ``scan_out[1]``  878    ``clk``
-2      ``scan_in[2]``  ``scan_out[2]``  877    ``clk``
-3      ``scan_in[3]``  ``scan_out[3]``  878    ``clk``
-4      ``scan_in[4]``  ``scan_out[4]``  877    ``clk``
-5      ``scan_in[5]``  ``scan_out[5]``  877    ``clk``
-6      ``scan_in[6]``  ``scan_out[6]``  878    ``clk``
-7      ``scan_in[7]``  ``scan_out[7]``  877    ``clk``
+0      ``scan_in[0]``  ``scan_out[0]``  885    161 ``aclk`` flops, the lockup latch, then 724 ``clk`` flops
+1      ``scan_in[1]``  ``scan_out[1]``  885    ``clk``
+2      ``scan_in[2]``  ``scan_out[2]``  885    ``clk``
+3      ``scan_in[3]``  ``scan_out[3]``  886    ``clk``
+4      ``scan_in[4]``  ``scan_out[4]``  885    ``clk``
+5      ``scan_in[5]``  ``scan_out[5]``  885    ``clk``
+6      ``scan_in[6]``  ``scan_out[6]``  885    ``clk``
+7      ``scan_in[7]``  ``scan_out[7]``  885    ``clk``
 =====  ==============  ===============  =====  ============================================================
 
 The lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``) stands where chain 0 passes from ``aclk`` to ``clk``, and
@@ -137,9 +140,35 @@ holds the last ``aclk`` bit while ``clk`` is high. Chain 0 starts at the first s
 
 To shift, hold ``test_mode`` and ``scan_en`` high and both resets high, and run ``clk`` and ``aclk`` in phase at
 25 MHz (40 ns). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``aresetn`` reach the registers
-directly, and ``scan_en`` opens the twelve clock gates through their test enables. For capture, lower ``scan_en`` and
-keep ``test_mode`` high. In functional operation both are tied low. The longest chain takes 878 shift cycles. The
+directly, and ``scan_en`` opens all 63 clock gates through their test enables. For capture, lower ``scan_en`` and
+keep ``test_mode`` high. In functional operation both are tied low. The longest chain takes 886 shift cycles. The
 scan shift simulation of every chain (``make scan-sim``) passes on the final netlist of each run.
+
+Spare cells
+-----------
+
+The block carries 81 clusters of spare cells for a later change in the metal layers alone. They stand on a 12 by 8
+grid, 153 um apart across the core and 152 um apart up it, with the grid places over the macros left out, so every
+standard cell lies within about 213 um of a cluster. ``make spare-list`` writes every spare cell with its place from
+the final database.
+
+======================  ======================  ==========================================================
+cell                    kind                    connections
+======================  ======================  ==========================================================
+``spare_N_nand2``       ``sg13g2_nand2_1``      inputs tied low, output open
+``spare_N_nor2``        ``sg13g2_nor2_1``       inputs tied low, output open
+``spare_N_inv0``, 1     ``sg13g2_inv_1``        input tied low, output open
+``spare_N_mux2``        ``sg13g2_mux2_1``       inputs tied low, output open
+``spare_N_clkbuf``      ``sg13g2_buf_2``        input tied low, output open
+``spare_N_flop``        ``sg13g2_sdfrbpq_1``    D tied low, ``RESET_B`` tied high, clock on a ``clk`` leaf, on its scan chain
+======================  ======================  ==========================================================
+
+To use a spare gate, cut its input from the cluster's tie net, connect the new nets to its pins and route only the
+nets that changed. A spare flop already has its clock from a nearby leaf and its place on a chain, so a change that
+uses it keeps full scan: connect D (and Q where it drives logic) and leave ``SCD``, ``SCE`` and ``CLK`` as they are.
+The spare clock buffer can take a new clock branch off the leaf that feeds its cluster's flop. ``make eco-trial``
+makes one such change on a copy of the final database, a spare NAND2 from two register outputs into a spare flop's D,
+and then checks that no cell moved or changed, that every chain still flushes and that the layout passes DRC.
 
 Hand-off views
 --------------

@@ -8,39 +8,64 @@ residual profile, and raises margin alarms. It is one flat block, `mulgara`, har
 five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan. It is handed to chip integration as a hard
 macro.
 
-![Routed layout, run r09 (release 1.0)](runs/r09_final.png)
+![Routed layout, run r12 (release 1.1)](runs/r12_final.png)
 
 ## Status
 
-The block is signed off. Run r09, one `make signoff THREADS=8` in a fresh clone of commit 6a6f251 (release 1.0, RTL
-frozen at 415468e), gave **SIGNOFF PASS mulgara: 31 passed** with the lock check applicable and the frozen outline's
-area goal in, and every own check passed, each with its failing case. Its record is `runs/r09_release.rst`. The RTL
-freeze is in the specification's section on RTL freeze. Later commits carry only records and documents. The figures
-below come from r09 unless the table names another run.
+The head is release 1.1, commit a43d775 (`git checkout a43d775`), which recovers power and area from release 1.0 at the
+same outline, pins, macro places and function. Its release run r12, one `make signoff THREADS=8` in a fresh clone of
+a43d775, passed every sign-off check on the design but failed `record`, because the recorded figures were still 1.0's.
+They were recorded again on the same database (commit 8a0eb26), and `signoff run` on r12's build with that record gives
+the verdict in `runs/r12_release.rst`. No fresh clone of a commit that holds the new record has run yet, so release
+1.1 is not signed off by one clean run. Two of its targets are missed (below). Release 1.0, commit 6a6f251 with run
+r09, stays signed off and buildable. Commits after a43d775 carry records, documents, the census scripts, the spare
+list, the trial checks and the floorplan check's utilization item; none changes what the flow builds.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r12, a43d775 |
 |---|---|---|---|
-| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.058 ns worst, both modes | r09 |
-| hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | r09 |
-| input sample to cancelled output | at most 4 cycles | 2 cycles | bench `test=workload`, r09 |
-| cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | bench `test=workload`, r09 |
-| lane count | 16 to 32, nearest 33,000 placed cells | 16 lanes, 60,269 placed cells (47,483 synthesized) | r09 |
-| outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04%, 2,294,325 um2 | r09 |
-| macro area | at least 338,000 um2 | 338,137 um2 | r09 |
-| slew, capacitance, fanout | Liberty and SDC limits | none over; the worst SRAM output at 59.0 fF of 64 | r09 |
-| static IR drop | 3% a rail | 0.09% at 27.08 mW, fed over the TopMetal1 pins | r09 |
-| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit at worst | r09 |
-| DRC and LVS | clean | clean (the kit's main and extra KLayout rules, 862 rules) | r09 |
-| bench on the RTL | bit-exact | 12 of 12 runs | r09 |
-| gate-level bench | bit-exact on both netlists | 24 of 24 runs (12 on the synthesized and 12 on the final netlist, each from three random starts and from all ones), `test=workload` on the final netlist among them | r09 |
-| coverage | 90% lines and branches | passes | r09 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, and the three survivors proved equivalent | r09 |
-| hand-off views | consistent | `make check-views` passes (56 checks); models within 50 ps of flat timing on every port group | r09 |
+| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.058 ns worst, both modes | +0.075 ns worst, both modes |
+| hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | +0.092 ns worst, both modes |
+| input sample to cancelled output | at most 4 cycles | 2 cycles | 2 cycles |
+| cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | 257.05 |
+| total power, typical corner, workload activity | 1.1: at most 21.7 mW | 27.08 mW | **21.93 mW, missed** |
+| placed cells | 1.1: at most 48,000 | 60,269 | 43,213 |
+| standard-cell area, spare cells included | 1.1: at most 850,000 um2 | 941,641 um2 | 820,951 um2 |
+| mean clock insertion, slow / fast | 1.1: within 25 ps of 1.0 | clk 2.626 / 1.091 ns, aclk 2.555 / 1.021 ns | **clk 2.682 / 1.096 ns, aclk 2.704 / 1.071 ns, missed** |
+| lane count | 16 to 32 | 16 lanes | 16 lanes |
+| outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04% | the same die; 42.37% for 1.1's cells |
+| macro area | at least 338,000 um2 | 338,137 um2 | 338,137 um2 |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over |
+| static IR drop | 3% a rail | 0.09%, fed over the TopMetal1 pins | 0.07%, fed over the TopMetal1 pins |
+| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit | Metal1 at 24.1% of its limit |
+| DRC and LVS | clean | clean (main and extra KLayout rules) | clean (main and extra KLayout rules) |
+| bench on the RTL | bit-exact | 12 of 12 runs | 12 of 12 runs, locked testbench |
+| gate-level bench | bit-exact on both netlists | 24 of 24 runs | 24 of 24 runs |
+| coverage | 90% lines and branches | 99.8% and 99.1% | 99.8% and 98.8% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| hand-off views | consistent | `make check-views` (56 checks), models within 50 ps | `make check-views` (56 checks), models within 50 ps |
 
-The power is 27.08 mW at the typical corner (1.20 V, 25 C), with the activity of the workload run (`test=workload`)
-simulated on the final netlist over 1.127 ms, and extracted parasitics. It splits into the clock tree 10.33 mW, the
-registers 12.16 mW, the logic 2.45 mW and the SRAMs 2.13 mW, of which 0.013 mW is leakage (sign-off's power report,
-run r09). Glitch power is left out, because the activity comes from a simulation without cell delays.
+The power is sign-off's at the typical corner (1.20 V, 25 C), with the activity of the workload run (`test=workload`)
+simulated on the final netlist over 1.127 ms, and extracted parasitics, in both releases. Release 1.1 splits into the
+clock tree 8.53 mW, the registers 8.87 mW, the logic 2.40 mW and the SRAMs 2.13 mW, against 10.33, 12.16, 2.45 and
+2.13 mW in release 1.0. Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+## Release 1.1
+
+Version 1.1 is commit a43d775. It changes, for reasons from r09's reports and the census in the specification's
+section on power and area recovery:
+
+- 51 bank clock gates under the 12 unit gates, one for every bank of 8 or more flops whose load enable is high in
+  under half the workload's cycles (1,205 flops in 1.0);
+- synthesis that flattens modules under 800 gate equivalents, so the Booth multipliers' carry-save adders see their
+  constant bits (each multiplier 1,340 cells instead of 3,361);
+- one tie cell for up to 8 pins within 60 um, and balanced fanout-8 trees on nets over 16 loads at placement;
+- a clock tree with `sg13g2_buf_4` leaves and without the tree builder's dummy loads, with `aclk` balanced against
+  `clk` by the spacing of their 1.0 insertion delays;
+- an ECO reserve of 81 spare clusters, whose spare flops sit on the scan chains;
+- a route repair that leaves a crowded incremental global route to the detailed router.
+
+Its release run is r12 (`runs/r12_release.rst`, with the table of 1.0 against 1.1). The trial metal-only ECO on its
+database is in `runs/eco_trial.rst`.
 
 ## Release 1.0
 
@@ -71,6 +96,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
 | `make prove-mutants` | proves the three surviving mutants equivalent by k-induction |
 | `make booth-synthesis` | synthesizes the Booth multiplier alone with kept, hieropt and flat adders |
+| `make census` | the census of the final database by kind, the clock power by tree level, the repair buffers by cause and the clock-net fanout, from the database and sign-off's output (`make test-census` is its failing case) |
+| `make bank-census` | every register bank of 8 or more flops with its load enable and that enable's duty in the workload run |
+| `make check-spares` | checks that every spare cell is placed, tied, open and stitched (`make test-check-spares` is its failing case) |
+| `make spare-list` | writes every spare cell with its cluster and place |
+| `make eco-trial` | a trial metal-only ECO on a copy of the final database, with the cell comparison, scan flush and DRC on it |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Set `THREADS` to pin the
 thread count (default 8).
@@ -93,27 +123,34 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- The clk tree's skew is 384 ps at the slow corner and 157 ps at the fast one (clock report, r09), from 418 and 168 ps
-  in r07. What remains is the tree builder's own spread, and the worst paths see under 50 ps of it.
-- SRAM read-data nets of `u_prof_res` need a buffer after routing: the global-route estimate of their wires is under
-  half the extracted value, so the route repair buffers each above 57.6 fF, 90% of the macro's limit.
-- Three mutants survive the testbench: `u_tapctl.run_keep` without reset, lane group 0's `snap` without reset, and the
-  current-stream FIFO's slot-3 compare that writes slot 3's byte range when slot 1 is reserved. Each is proved
-  equivalent on every output of its unit (the tap control, or the correlator at 16 lanes), from reset and for all
-  inputs, by k-induction (`make prove-mutants`, record in `runs/`). The FIFO proof rests on timing properties of the
-  correlator that a second proof establishes. The correlator proofs were run at 16 lanes only. Sign-off still lists
-  them as survivors, because its own proof stops after about a minute.
-- 93 of 21,845 compare points of sign-off's RTL-to-netlist check rest on 20,000 random cycles, not on proof.
-- The timing models are nominal and leave out the reset bound and the shift mode's reset bypass. Against the derated
-  flat timing the inputs need up to 0.24 ns of setup and 0.13 ns of hold beyond the chip's own derates (integration
-  notes and the correlation record).
-- The IR drop (0.09%) is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed
-  points. The chip shares the 3% between its levels. DRC ran without the density rules.
+- Release 1.1 misses its power target: 21.93 mW against 21.7 mW (r12). The tree builder balances the 63 gated branches
+  against the free registers with 80 `sg13g2_buf_16` delay buffers, which take 1.75 mW, where 1.0 had 24 of them.
+- Release 1.1 misses the band of 25 ps on the mean insertion delays: `clk` is 56 ps later than 1.0 at the slow corner
+  (5 ps at the fast one) and `aclk` 149 and 50 ps later. The tree stage aims through release 1.0's offset between
+  placement estimates and extracted wires, which the new tree does not share. A chip tree balanced to 1.0 must take
+  1.1's figures from the integration notes.
+- Release 1.1's fresh-clone run r12 failed only sign-off's record check, whose figures were then recorded again. No
+  fresh clone of a commit holding the new record has run.
+- The floorplan check's starting utilization now holds the frozen outline to the cells of RTL freeze (46.05%). Release
+  1.1's own cells fill 42.37% of the same core.
+- The clk tree's skew is 492 ps at the slow corner and 221 ps at the fast one (clock report, r12), against 384 and
+  157 ps in release 1.0. The ten worst setup paths see between -102 and +183 ps of
+  it.
+- Four mutants survive the locked testbench in release 1.1's draw. Three are the known ones, proved equivalent by
+  k-induction (`make prove-mutants`): lane group 0's `snap` without reset, the current-stream FIFO's slot-3 compare,
+  and `u_tapctl.run_keep` without reset, which the tool now sets aside by its own rule. The fourth is new: bit 11 of the
+  imaginary magnitude stuck at 1 in the tap update's `head_weight`, the weight by which the weakest tap is chosen.
+  The locked testbench passes with it, and it is not proved equivalent, so it stays listed.
+- The trial ECO's router also rewired nets whose pins did not change (mostly clock trunks), so a real metal-only change
+  touches more masks than the four nets it needs (`runs/eco_trial.rst`).
+- Some of sign-off's RTL-to-netlist compare points rest on random cycles, not on proof.
+- The timing models are nominal and leave out the reset bound and the shift mode's reset bypass (integration notes).
+- The IR drop is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed points. The
+  chip shares the 3% between its levels. DRC ran without the density rules.
 - The lane count is 16, so a run correlates every second block and the taps refresh every second block, as the
-  requirements accept. At 32 lanes the design synthesized to 60,453 cells (r01).
-- The block places about 60,000 cells against the estimate of 33,000. The specification's section on sizes and
-  margins gives the causes. Synthesized alone, a Booth multiplier with its adders flattened takes 1,357 cells instead
-  of 3,361 (`runs/booth_synthesis.rst`). This is an input to later area recovery and is not adopted.
+  requirements accept.
+- The block places 43,213 cells against the estimate of 33,000. The specification's section on power and area
+  recovery gives the census by kind.
 
 The block is one flat level, so timing across a hierarchy of hardened levels does not arise. The SRAM timing comes
 from the kit's Liberty at both corners.
