@@ -118,3 +118,23 @@ cause and the fix for each.
      - not run
      - not run
      - not run
+   * - r11
+     - dff5c37, with a43d775's route repair from that stage on
+     - GDS and sign-off (record failed)
+     - +0.075
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 820,951
+     - 43,213
+   * - r12
+     - a43d775 (release 1.1)
+     - GDS and sign-off (record failed, then recorded again)
+     - +0.075
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 820,951
+     - 43,213
