@@ -142,3 +142,25 @@ failure at six steps.
 Once the top Makefile includes ``tb/mutants.mk``, you repeat the proofs with ``make prove-mutants`` and the negative
 cases with ``make test-prove-mutants``. Set ``MUTANT_PROOF_DIR`` to a folder outside ``build/`` while the flow runs
 there.
+
+Release 1.1
+-----------
+
+Release 1.1 gates 51 more register banks, so the RTL of the tap control, the sample FIFO and their neighbours moved
+and the draw changed with it. Sign-off's mutants check in run r12 catches 28 of 30 and 19 of 20, as before, and
+names these survivors:
+
+.. code-block:: text
+
+   note: set aside by rule, without proof, and redrawn: 17, 19
+   note: survivor 16 (all): rtl/mulgara_sample_fifo.sv:37: bit 1 of a constant inverted in 'reserve_slot == 2'(k)'
+   note: survivor 33 (all): rtl/mulgara_tap_update.sv:100: bit 11 of 'head_im[15] ? -head_im : head_im' stuck at 1
+   note: survivor 90 (control): rtl/mulgara_lane_group.sv:62: u_corr.g_group[0].u_group.snap is never reset
+
+Survivors 16 and 90 are the FIFO and ``snap`` mutants above, and ``run_keep`` is no longer drawn as a survivor. The
+proofs follow the moved RTL: ``run_keep``'s block now runs on its own gated clock, and the FIFO's compare sits two
+lines lower. In r12's own checks all four proofs passed and all four negative cases found their counterexamples.
+``current_fifo_timing`` took 157 s, against 68 s before, since the correlator now holds more gate latches.
+
+Survivor 33 is new and is neither caught nor proved. It changes ``head_weight``, the magnitude by which the weakest tap
+is chosen, and the locked testbench passes with it. It is listed among the open items.
