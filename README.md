@@ -136,9 +136,10 @@ The open sign-off items stand in `signoff/pending`, each with its figure, and `r
 - The clk tree's skew is 492 ps at the slow corner and 221 ps at the fast one (clock report, r12), against 384 and
   157 ps in release 1.0. The ten worst setup paths see between -102 and +183 ps of
   it.
-- Four mutants survive the locked testbench in release 1.1's draw. Three are the known ones, proved equivalent by
-  k-induction (`make prove-mutants`): lane group 0's `snap` without reset, the current-stream FIFO's slot-3 compare,
-  and `u_tapctl.run_keep` without reset, which the tool now sets aside by its own rule. The fourth is new: bit 11 of the
+- Three mutants survive the locked testbench in release 1.1's draw. Two are known ones, proved equivalent by
+  k-induction (`make prove-mutants`): lane group 0's `snap` without reset and the current-stream FIFO's slot-3
+  compare. The third known one, `u_tapctl.run_keep` without reset, is no longer drawn, and its proof still passes on
+  the moved RTL. The new one is bit 11 of the
   imaginary magnitude stuck at 1 in the tap update's `head_weight`, the weight by which the weakest tap is chosen.
   The locked testbench passes with it, and it is not proved equivalent, so it stays listed.
 - The trial ECO's router also rewired nets whose pins did not change (mostly clock trunks), so a real metal-only change
