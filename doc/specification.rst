@@ -7,8 +7,8 @@ measures the echo that is left. It does this with two autocorrelation profiles o
 one of the cancelled output, and uses the residual profile to steer its 16 canceller taps. The raw profile tells you
 how much isolation the antennas give, and the residual profile tells you how much the canceller adds.
 
-The block is hardened as one flat level, ``mulgara``, on IHP SG13G2 at 120 MHz. It holds about 60,000 placed cells
-and five single-port SRAMs. The ports, the register map and the outcome of every conflict that software or the
+The block is hardened as one flat level, ``mulgara``, on IHP SG13G2 at 120 MHz. It holds about 43,000 placed cells
+(release 1.1) and five single-port SRAMs. The ports, the register map and the outcome of every conflict that software or the
 neighbouring blocks can cause are in the interface document. This document describes the function bit by bit, the
 pipeline, the floorplan and the clocking, and derives the main sizes and margins.
 
@@ -370,7 +370,7 @@ Cell count
 ~~~~~~~~~~
 
 The requirements estimate about 33,000 placed cells, and the plan sets ``LANES`` to the count that comes nearest. At
-16 lanes, the lowest count accepted, the block synthesizes to 47,483 standard cells and places about 60,000. The
+16 lanes, the lowest count accepted, release 1.0 synthesizes to 47,483 standard cells and places about 60,000. The
 tables give the figures of run r09, the release run (RTL of 415468e), from the synthesis unit report and the final
 cell count that ``finish.tcl`` writes.
 
