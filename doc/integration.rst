@@ -106,8 +106,9 @@ the insertion delay of the clock section. The view SDCs (``mulgara_func.sdc``, `
 the final netlist flat with a corner's SPEF, and are not read with the models.
 
 The models are written at nominal delay with an ``sg13g2_buf_2`` transition on ``clk`` and ``aclk``, so apply your own
-on-chip variation to their arcs. Against the block's derated flat sign-off, the inputs then still need about 0.24 ns
-of setup and 0.13 ns of hold at the slow corner (0.10 and 0.05 ns at the fast one), or you can time those ports flat.
+on-chip variation to their arcs. Against the block's derated flat sign-off, the inputs then still need about 0.22 ns
+of setup and 0.12 ns of hold at the slow corner (0.10 and 0.05 ns at the fast one) in run r12, or you can time those
+ports flat.
 The models do not hold the bound on the resets, the reset bypass of the shift mode, ``scan_en`` and ``test_mode``,
 transitions at the data pins, a separate early clock-to-output delay, the typical corner, pin limits or power. Time
 ``rst_n`` and ``aresetn`` from the final netlist, the SPEF and the view SDC. ``make model-correlation`` compares each
