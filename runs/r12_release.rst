@@ -30,7 +30,13 @@ Sign-off in the run gave::
 Every check on the design passed. The record check failed because ``runs/signoff.csv`` still held release 1.0's
 figures, which the release's changes were made to move. The figures were recorded again (commit 8a0eb26, ``signoff
 run --record`` on the size, placement, routing, power and exception checks of r11's final database, the same file).
-``signoff run signoff/mulgara.toml`` on r12's build with that file then gave the verdict below. A fresh clone of the
+``signoff run signoff/mulgara.toml -j 8`` on r12's build with that file then gave::
+
+    PASS  drc          3 of 3 items passed, 1509 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mulgara: 31 passed; not applicable: frozen, levels, faults
+ A fresh clone of the
 commit that holds the new record has not been run, so release 1.1 has no single fresh-clone run with SIGNOFF PASS.
 
 The own checks in the same ``make signoff`` passed, each with its failing case, except the floorplan check: the scan

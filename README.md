@@ -15,8 +15,8 @@ macro.
 The head is release 1.1, commit a43d775 (`git checkout a43d775`), which recovers power and area from release 1.0 at the
 same outline, pins, macro places and function. Its release run r12, one `make signoff THREADS=8` in a fresh clone of
 a43d775, passed every sign-off check on the design but failed `record`, because the recorded figures were still 1.0's.
-They were recorded again on the same database (commit 8a0eb26), and `signoff run` on r12's build with that record gives
-the verdict in `runs/r12_release.rst`. No fresh clone of a commit that holds the new record has run yet, so release
+They were recorded again on the same database (commit 8a0eb26), and `signoff run` on r12's build with that record then
+gave **SIGNOFF PASS mulgara: 31 passed**, with the lock check applicable (`runs/r12_release.rst`). No fresh clone of a commit that holds the new record has run yet, so release
 1.1 is not signed off by one clean run. Two of its targets are missed (below). Release 1.0, commit 6a6f251 with run
 r09, stays signed off and buildable. Commits after a43d775 carry records, documents, the census scripts, the spare
 list, the trial checks and the floorplan check's utilization item; none changes what the flow builds.
