@@ -342,7 +342,9 @@ RTL freeze
 The RTL is frozen at commit 415468e, which reset the AXI response code. The first full pass from a clean checkout
 after it (run r06) built every stage to GDS and the sign-off verdict from that commit's RTL. The outline is fixed in
 the flow's configuration at 1,856.16 x 1,236.06 um. A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and the commit that makes it names that reason.
+finding or a failing test, and the commit that makes it names that reason. Release 1.1 changed the RTL in two commits,
+9a45ac3 and 2690ee4, which add the bank clock gates for the reasons of the section on power and area recovery. The
+outline stays as frozen.
 
 Sizes and margins
 -----------------

@@ -19,7 +19,8 @@ They were recorded again on the same database (commit 8a0eb26), and `signoff run
 gave **SIGNOFF PASS mulgara: 31 passed**, with the lock check applicable (`runs/r12_release.rst`). No fresh clone of a commit that holds the new record has run yet, so release
 1.1 is not signed off by one clean run. Two of its targets are missed (below). Release 1.0, commit 6a6f251 with run
 r09, stays signed off and buildable. Commits after a43d775 carry records, documents, the census scripts, the spare
-list, the trial checks and the floorplan check's utilization item; none changes what the flow builds.
+list, the trial checks, the floorplan check's utilization item and one comment in the route repair script; none changes
+what the flow builds.
 
 | target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r12, a43d775 |
 |---|---|---|---|
