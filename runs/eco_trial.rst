@@ -25,8 +25,15 @@ scan flush of the trial's netlist      all 8 chains flush, 885 or 886 cycles
 spare cells of r12                     all 8 items of ``make check-spares`` pass
 failing cases                          the cell comparison fails on a moved and an added cell, the spare
                                        check on an untied spare and an unstitched spare flop
-DRC of the trial's GDS                 DRCRESULT
+DRC of the trial's GDS                 the kit's main rules without density and extra rules, 1,063 s:
+                                       2,048 ``metal1_pin_Offgrid`` markers, all inside the SRAM
+                                       layouts, and none elsewhere
 =====================================  ==================================================================
+
+The kit's deck, run alone on the trial's GDS, finds the Metal1 pin shapes of the kit's own SRAM layouts off the 5 nm
+grid. The trial's check sets aside exactly that rule inside the macros and fails on any other marker, and its failing
+case moves one such marker into the core. This is a waiver in the project's own check, written here as one. Sign-off's
+DRC on r12's GDS, which runs the main and extra rules, passed.
 
 The router did more than the four nets need. Comparing the two DEFs, 178 nets have other wires after the trial, 135
 of them clock nets, so a real metal-only change made this way touches more of the wiring than its four nets, though
