@@ -24,9 +24,12 @@ export STITCH_TIE_CELL = sg13g2_tiehi
 export STITCH_BUFFER_CELL = sg13g2_buf_2
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so no cluster may hold more than 8 sinks.
+# The kit's fanout limit of 8 binds the tree too, so no cluster may hold more than 8 sinks. The tree builder puts its
+# root cell at the top of every tree, gated ones too, and uses it for the delay buffers that balance the gated branches:
+# in r12, 80 sg13g2_buf_16 delay buffers on ungated branches took 1.75 mW. sg13g2_buf_8 serves as the root and halves
+# their power at the tree stage (r13's census).
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_LEAF_CELL = sg13g2_buf_4
@@ -53,6 +56,12 @@ export DRT_ANTENNA_ROUNDS = 3
 export ECO_BUFFER_CELL = sg13g2_buf_4
 # SRAM read-data nets are buffered above 90% of the macros' 64 fF output limit.
 export ROUTE_MACRO_CAP_FF = 57.6
+# Release 1.0's mean insertion delays on the extracted design, in ns at the slow and fast corners, as the integration
+# notes give them. The route repair trims each tree to them with a chain at the port: one of the trim cells, or a lead
+# cell ahead of one.
+export ROUTE_INSERTION_TARGETS = clk {2.626 1.091} aclk {2.555 1.021}
+export ROUTE_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ROUTE_TRIM_LEAD_CELLS = sg13g2_buf_2 sg13g2_buf_4
 
 # Finish
 # Decap cells break the kit's Metal1 rules, so only plain fill goes in.
@@ -75,7 +84,8 @@ GRT_SETTINGS = FLOW_SDC GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN ANTENNA_CEL
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_SETTINGS = FLOW_SDC ANTENNA_CELL DRT_ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
     RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
-REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS \
+    ROUTE_TRIM_LEAD_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
 FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY

@@ -150,21 +150,28 @@ proc wiring_signatures {} {
 # Repair runs on the extracted parasitics. Setup repair only sizes cells and swaps pins, since its buffering rebuilds a
 # net's tree from global routes that no longer match the wires (RSZ-0074). repair_design stays out: it counts antenna
 # diodes as fanout and split the reset and scan enable trees with weak buffers that the new wires then made slow.
-# Every net whose pins changed or moved loses its wires, and the router then routes those nets again and leaves the
-# rest as they are.
 proc repair_routed {route_args repair_timing violators} {
+    route_edits "route repair" $route_args {
+        # Keep every buffer on the routed nets
+        # Removing one makes the resizer rebuild the merged net from global routes that a routed database no longer
+        # holds, and it stops with RSZ-0074.
+        if {$repair_timing} {
+            repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+                -skip_gate_cloning -skip_buffer_removal -verbose
+            repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+        }
+        buffer_violating_nets $violators
+    }
+}
+
+# Make edits on a routed design and route what they changed
+# The edits run in the caller's scope. Every net whose pins changed or moved loses its wires, and the router then
+# routes those nets again and leaves the rest as they are.
+proc route_edits {label route_args edits} {
     set block [ord::get_db_block]
     set before [wiring_signatures]
     global_route -start_incremental
-    # Keep every buffer on the routed nets
-    # Removing one makes the resizer rebuild the merged net from global routes that a routed database no longer
-    # holds, and it stops with RSZ-0074.
-    if {$repair_timing} {
-        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
-            -skip_gate_cloning -skip_buffer_removal -verbose
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-    }
-    buffer_violating_nets $violators
+    uplevel 1 $edits
     detailed_placement
     set touched 0
     dict for {name pins} [wiring_signatures] {
@@ -175,11 +182,169 @@ proc repair_routed {route_args repair_timing violators} {
         }
         incr touched
     }
-    puts "route repair: $touched nets changed, routing them again"
+    puts "$label: $touched nets changed, routing them again"
     # Leave a crowded gcell to the detailed router
     # The rerouted nets must fit beside every wire already laid, so the incremental global route can end with a few
     # gcells over capacity (GRT-0116 in r10, after 521 nets changed). The detailed router clears such spots, and the
     # stage still fails on any violation it leaves.
     global_route -end_incremental -allow_congestion
     detailed_route {*}$route_args
+}
+
+# Trim each tree's insertion delay at its port
+# The chip balances its own tree to the mean insertion delays in the integration notes, and the tree stage can only aim
+# at them through the placement estimate, which extraction moves by 0.15 to 0.36 ns. Here, on the routed design, a
+# chain of at most two buffers between each clock port and its net makes up the difference. The net keeps its loads
+# and wires, and the last buffer of the chain drives it in the port's place, so that a strong last buffer can take off
+# delay that the port's weaker driving cell spent on the long root wire, and a weak one or a lead cell can add delay.
+# On r12's repaired database one sg13g2_buf_16 took clk from +56 to within 24 ps and aclk from +149 to within 15 ps at
+# the placement estimate.
+
+# The late arrival of the rising clock edge at one pin, by corner
+proc pin_clock_arrival {pin_name clock} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach vertex [[get_pins $pin_name] vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name]} continue
+            if {$name ne $clock} continue
+            dict set arrivals $corner [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        }
+        $paths finish
+    }
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $arrivals $corner]} {
+            error "root trim: no $clock arrival at $pin_name at the $corner corner"
+        }
+    }
+    return $arrivals
+}
+
+# Put a chain of buffers between a clock port and its net, the last buffer driving the net
+proc insert_port_chain {clock masters prefix} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set net [$bterm getNet]
+    set core [$block getCoreArea]
+    lassign [bterm_center $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set input [odb::dbNet_create $block "${prefix}_net_0"]
+    $input setSigType [$net getSigType]
+    $bterm disconnect
+    $bterm connect $input
+    set insts {}
+    foreach master_name $masters {
+        set index [llength $insts]
+        set inst [odb::dbInst_create $block [find_master $master_name] "${prefix}_$index"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        if {$index == [llength $masters] - 1} {
+            set output $net
+        } else {
+            set output [odb::dbNet_create $block "${prefix}_net_[expr {$index + 1}]"]
+            $output setSigType [$net getSigType]
+        }
+        [$inst findITerm X] connect $output
+        lappend insts $inst
+        set input $output
+    }
+    return $insts
+}
+
+# Take such a chain out again
+proc remove_port_chain {clock insts} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set net [[[lindex $insts end] findITerm X] getNet]
+    set nets [lmap inst $insts {[$inst findITerm A] getNet}]
+    foreach inst $insts {
+        odb::dbInst_destroy $inst
+    }
+    $bterm disconnect
+    $bterm connect $net
+    foreach chain_net $nets {
+        odb::dbNet_destroy $chain_net
+    }
+}
+
+# Choose each clock's chain
+# The chain is one of the cells given, or a lead cell ahead of one. The extracted means give the starting miss. Each
+# chain is then timed with the placement estimate against no chain, at a pin that the port's net drives, and the chain
+# whose change brings the worse corner nearest its target wins.
+# The result maps each clock to the list of its chain's cells, empty where no chain does better than none.
+proc choose_port_chains {targets cells lead_cells} {
+    set block [ord::get_db_block]
+    set arrivals [register_clock_arrivals]
+    set chains {}
+    foreach {clock clock_targets} $targets {
+        set misses {}
+        foreach corner $::env(CORNERS) target $clock_targets {
+            dict set misses $corner [expr {[mean_of [arrival_values $arrivals $clock $corner]] - $target * 1e-9}]
+        }
+        dict set chains $clock misses $misses
+    }
+    estimate_parasitics -placement
+    set candidates [list {}]
+    foreach last $cells {
+        lappend candidates [list $last]
+    }
+    foreach lead $lead_cells {
+        foreach last $cells {
+            lappend candidates [list $lead $last]
+        }
+    }
+    foreach {clock clock_targets} $targets {
+        set misses [dict get $chains $clock misses]
+        set net [[$block findBTerm $clock] getNet]
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                break
+            }
+        }
+        if {$load eq ""} {
+            error "root trim: the $clock port drives no cell"
+        }
+        set base [pin_clock_arrival $load $clock]
+        set best {}
+        set best_width [tcl::mathfunc::max {*}[lmap {corner miss} $misses {expr {abs($miss)}}]]
+        foreach candidate [lrange $candidates 1 end] {
+            set insts [insert_port_chain $clock $candidate root_trial_$clock]
+            estimate_parasitics -placement
+            set trial [pin_clock_arrival $load $clock]
+            remove_port_chain $clock $insts
+            set width [tcl::mathfunc::max {*}[lmap {corner miss} $misses {
+                expr {abs($miss + [dict get $trial $corner] - [dict get $base $corner])}
+            }]]
+            if {$width < $best_width} {
+                set best $candidate
+                set best_width $width
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "root trim: %s %s from its targets, chain {%s} leaves %.0f ps at the worse corner" $clock \
+            [join [lmap {corner miss} $misses {format "%s %+.0f ps" $corner [expr {$miss * 1e12}]}] ", "] \
+            [join $best " "] [expr {$best_width * 1e12}]]
+        dict set chains $clock cells $best
+    }
+    return [dict map {clock entry} $chains {dict get $entry cells}]
+}
+
+# Report each tree's mean insertion delay against its target
+proc report_insertion {label targets} {
+    set arrivals [register_clock_arrivals]
+    foreach {clock clock_targets} $targets {
+        set parts {}
+        foreach corner $::env(CORNERS) target $clock_targets {
+            set mean [mean_of [arrival_values $arrivals $clock $corner]]
+            lappend parts [format "%s mean %.3f ns, %+.0f ps from %.3f ns" $corner [expr {$mean * 1e9}] \
+                [expr {($mean - $target * 1e-9) * 1e12}] $target]
+        }
+        puts "$label: $clock [join $parts {; }]"
+    }
 }

@@ -330,7 +330,7 @@ def main():
         leaf = plain(leaf_of(name))
         if leaf.startswith("clock_split_"):
             return "clones"
-        if re.match(r"(clock_gate_delay_|clock_balance_|delaybuf_)", leaf):
+        if re.match(r"(clock_gate_delay_|clock_balance_|clock_delay_|clock_trim_|delaybuf_)", leaf):
             return "delay cells"
         following = output_net(name)
         if following is None or not [p for p in nets[following]["pins"] if p[2] == "INPUT" or p[0] == "PORT"]:
