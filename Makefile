@@ -15,6 +15,7 @@ include flow/bank_census.mk
 include flow/census.mk
 include flow/booth.mk
 include tb/mutants.mk
+include flow/tap_update.mk
 
 SIGNOFF = signoff run signoff/mulgara.toml -j $(THREADS)
 CHECK_LOG = build/checks
@@ -25,10 +26,12 @@ CHECK_LOG = build/checks
 all: views
 
 # Checks of every landing
+CI_TARGETS = ci-function ci-flow ci-early check-floorplan test-check-floorplan test-tap-update test-tap-update-mutant
+
 ci:
 	@mkdir -p $(CHECK_LOG)
 	@set -o pipefail; passed=0; failed=0; \
-	for target in ci-function ci-flow ci-early check-floorplan test-check-floorplan; do \
+	for target in $(CI_TARGETS); do \
 	    echo "=== $$target"; \
 	    if $(MAKE) --no-print-directory $$target FLOORPLAN_CHECK_DB=$(GPL_DB) 2>&1 | tee $(CHECK_LOG)/$$target.log; then \
 	        passed=$$((passed + 1)); echo "=== $$target: PASS"; \
@@ -58,4 +61,5 @@ signoff-run:
 	$(SIGNOFF) --out build/signoff/mulgara
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
-    check-views test-check-views model-correlation test-model-correlation prove-mutants test-prove-mutants
+    check-views test-check-views model-correlation test-model-correlation prove-mutants test-prove-mutants \
+    test-tap-update test-tap-update-mutant

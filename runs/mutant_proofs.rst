@@ -162,5 +162,10 @@ proofs follow the moved RTL: ``run_keep``'s block now runs on its own gated cloc
 lines lower. In r12's own checks all four proofs passed and all four negative cases found their counterexamples.
 ``current_fifo_timing`` took 157 s, against 68 s before, since the correlator now holds more gate latches.
 
-Survivor 33 is new and is neither caught nor proved. It changes ``head_weight``, the magnitude by which the weakest tap
-is chosen, and the locked testbench passes with it. It is listed among the open items.
+Survivor 33 is new and is not equivalent. It changes ``head_weight``, the magnitude by which the weakest untouched tap
+is chosen for a new entry, and the locked testbench passes with it because none of its cases has two candidate taps
+whose order bit 11 of the imaginary magnitude decides. The tap update's own testbench (``make test-tap-update``)
+drives the unit with such taps and checks every replacement against a reference written from the specification's
+tap control rules. It passes 124 of 124 checks on the RTL, and ``make test-tap-update-mutant`` runs it on a copy with
+that bit held at 1, where 39 of 125 checks fail. Both run in CI and among the own checks. Sign-off's mutants check
+still names survivor 33, since it runs the locked testbench only.
