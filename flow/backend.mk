@@ -5,6 +5,7 @@ CTS_DB = $(FLOW_OUT)/5_4_cts.odb
 GRT_DB = $(FLOW_OUT)/5_5_grt.odb
 ROUTE_DB = $(FLOW_OUT)/5_6_route.odb
 REPAIR_DB = $(FLOW_OUT)/5_7_repair.odb
+TRIM_DB = $(FLOW_OUT)/5_8_trim.odb
 FINAL_DB = $(FLOW_OUT)/6_final.odb
 FINAL_GDS = $(FLOW_OUT)/6_final.gds
 export FINAL_DEF = $(FLOW_OUT)/6_final.def
@@ -57,8 +58,8 @@ export ECO_BUFFER_CELL = sg13g2_buf_4
 # SRAM read-data nets are buffered above 90% of the macros' 64 fF output limit.
 export ROUTE_MACRO_CAP_FF = 57.6
 # Release 1.0's mean insertion delays on the extracted design, in ns at the slow and fast corners, as the integration
-# notes give them. The route repair trims each tree to them with a chain at the port: one of the trim cells, or a lead
-# cell ahead of one.
+# notes give them. The root trim brings each tree to them at its port. It can resize or take out the tree stage's
+# delay cells there, or add one of the trim cells, or a lead cell ahead of one.
 export ROUTE_INSERTION_TARGETS = clk {2.626 1.091} aclk {2.555 1.021}
 export ROUTE_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ROUTE_TRIM_LEAD_CELLS = sg13g2_buf_2 sg13g2_buf_4
@@ -84,10 +85,11 @@ GRT_SETTINGS = FLOW_SDC GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN ANTENNA_CEL
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_SETTINGS = FLOW_SDC ANTENNA_CELL DRT_ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
     RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
-REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS \
-    ROUTE_TRIM_LEAD_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
-FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
+TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_LEAD_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS \
+    GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST ROUTE_INSERTION_TARGETS
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 VIEWS_SETTINGS = RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST CORNERS VIEW_MODES
 
@@ -111,8 +113,11 @@ $(FLOW_OUT)/route.stamp: $(GRT_DB) flow-stamps
 $(FLOW_OUT)/repair.stamp: $(ROUTE_DB) flow-stamps
 	$(call flow_stamp,$(ROUTE_DB) $(FLOW_SCRIPTS)/repair_route.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(REPAIR_SETTINGS))
 
-$(FLOW_OUT)/finish.stamp: $(REPAIR_DB) flow-stamps
-	$(call flow_stamp,$(REPAIR_DB) $(FLOW_SCRIPTS)/finish.tcl $(BACKEND_UTIL) $(FLOW_CONSTRAINTS),$(FINISH_SETTINGS))
+$(FLOW_OUT)/trim.stamp: $(REPAIR_DB) flow-stamps
+	$(call flow_stamp,$(REPAIR_DB) $(FLOW_SCRIPTS)/trim.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(TRIM_SETTINGS))
+
+$(FLOW_OUT)/finish.stamp: $(TRIM_DB) flow-stamps
+	$(call flow_stamp,$(TRIM_DB) $(FLOW_SCRIPTS)/finish.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(FINISH_SETTINGS))
 
 $(FLOW_OUT)/gds.stamp: $(FINAL_DB) flow-stamps
 	$(call flow_stamp,$(FINAL_DEF) $(FLOW_SCRIPTS)/check_vias.py $(PLATFORM_DIR)/sg13g2.lyt,$(GDS_SETTINGS))
@@ -140,9 +145,12 @@ $(ROUTE_DB): $(FLOW_OUT)/route.stamp
 $(REPAIR_DB): $(FLOW_OUT)/repair.stamp
 	$(call flow_stage,repair_route,$(ROUTE_DB))
 
+$(TRIM_DB): $(FLOW_OUT)/trim.stamp
+	$(call flow_stage,trim,$(REPAIR_DB))
+
 # Fill, final database and GDS
 $(FINAL_DB): $(FLOW_OUT)/finish.stamp
-	$(call flow_stage,finish,$(REPAIR_DB))
+	$(call flow_stage,finish,$(TRIM_DB))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB) ;
 
@@ -182,12 +190,13 @@ $(VIEWS_DIR)/mulgara.pins: $(VIEWS_DIR)/views.stamp
 	set -o pipefail; FINAL_DB=$(FINAL_DB) FINAL_GDS=$(FINAL_GDS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/7_views.log
 
-.PHONY: stitch cts grt route route-repair finish gds views backend
+.PHONY: stitch cts grt route route-repair trim finish gds views backend
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 route-repair: $(REPAIR_DB)
+trim: $(TRIM_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/mulgara.pins

@@ -1,6 +1,6 @@
 # Mulgara final database
 
-source [file join [file dirname [info script]] backend_util.tcl]
+source [file join [file dirname [info script]] route_util.tcl]
 read_built_stage $::env(PREVIOUS_DB)
 
 # Fill the rows
@@ -76,3 +76,4 @@ puts "finish: wrote $::env(FINAL_DEF) and $::env(FINAL_NETLIST)"
 # Time the final design
 extract_corners $::env(REPORTS_DIR)/6_final
 report_corner_timing 6_final
+report_insertion "finish" $::env(ROUTE_INSERTION_TARGETS)

@@ -33,31 +33,10 @@ if {$repair_timing || [llength $violators]} {
     puts "route repair: timing and limits are met at every corner, nothing to repair"
 }
 
-# Trim the insertion delays at the clock ports
-extract_corners $::env(REPORTS_DIR)/5_7_trim_before
-report_insertion "root trim before" $::env(ROUTE_INSERTION_TARGETS)
-set chains [choose_port_chains $::env(ROUTE_INSERTION_TARGETS) $::env(ROUTE_TRIM_CELLS) $::env(ROUTE_TRIM_LEAD_CELLS)]
-if {[llength [concat {*}[dict values $chains]]]} {
-    set drc_report $::env(REPORTS_DIR)/5_7_trim_drc.rpt
-    set route_args [list -output_drc $drc_report -verbose 1]
-    route_edits "root trim" $route_args {
-        dict for {clock cells} $chains {
-            if {[llength $cells]} {
-                insert_port_chain $clock $cells clock_trim_$clock
-            }
-        }
-    }
-    set antennas [repair_antenna_rounds $route_args 5_7_trim]
-    incr problems [route_problems "root trim" $drc_report $antennas]
-} else {
-    puts "root trim: no chain brings a tree nearer its targets"
-}
-
 # Time the repaired design
 write_stage $::env(STAGE_DB)
 extract_corners $::env(REPORTS_DIR)/5_7_repair
 report_corner_timing 5_7_repair
-report_insertion "root trim after" $::env(ROUTE_INSERTION_TARGETS)
 set left [electrical_violators]
 puts "route repair: [llength $left] pins over a slew or capacitance limit after repair"
 set crowded [crowded_macro_outputs]

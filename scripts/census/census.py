@@ -25,8 +25,12 @@ STAGES = [
     ("5_5_grt", "global route"),
     ("5_6_route", "detail route"),
     ("5_7_repair", "route repair"),
+    ("5_8_trim", "root trim"),
 ]
 FINAL_STAGE = "finish"
+
+# Release 1.0's flow had no root trim stage
+OPTIONAL_STAGES = {"5_8_trim"}
 
 CLOCK_LEVELS = ["root and trunk", "clones", "delay cells", "leaves", "dummy loads"]
 REPAIR_CAUSES = ["port buffers", "scan enable tree", "reset trees", "load-enable fanout", "logic fanout",
@@ -210,16 +214,21 @@ def main():
 
     # Dump the final and stage databases
     jobs = [(args.db, os.path.join(dump_folder, "final.tsv"), True)]
-    for stage, _ in STAGES:
+    stages = []
+    for stage, label in STAGES:
         database = os.path.join(stage_folder, stage + ".odb")
         if not os.path.exists(database):
+            if stage in OPTIONAL_STAGES:
+                print(f"census: no {database}, so the {label} stage is left out", flush=True)
+                continue
             raise SystemExit(f"census: FAIL no stage database {database}")
+        stages.append((stage, label))
         jobs.append((database, os.path.join(dump_folder, stage + ".tsv"), False))
     with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
         paths = list(pool.map(lambda job: dump(*job, args.openroad), jobs))
     masters, insts, nets = read_dump(paths[0])
     stage_names = []
-    for (stage, label), path in zip(STAGES, paths[1:]):
+    for (stage, label), path in zip(stages, paths[1:]):
         stage_names.append((label, {plain(name) for name in read_dump(path)[1]}))
     figures = json.load(open(os.path.join(args.signoff, "report.json")))["figures"]
     print(f"census: {len(insts)} instances and {len(nets)} signal nets in {args.db}", flush=True)
@@ -233,7 +242,7 @@ def main():
             if plain(name) in names:
                 stage_of[name] = label
                 break
-    stage_order = [label for _, label in STAGES] + [FINAL_STAGE]
+    stage_order = [label for _, label in stages] + [FINAL_STAGE]
 
     # Index the pins
     net_of = {}
