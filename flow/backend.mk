@@ -58,11 +58,11 @@ export ECO_BUFFER_CELL = sg13g2_buf_4
 # SRAM read-data nets are buffered above 90% of the macros' 64 fF output limit.
 export ROUTE_MACRO_CAP_FF = 57.6
 # Release 1.0's mean insertion delays on the extracted design, in ns at the slow and fast corners, as the integration
-# notes give them. The root trim brings each tree to them at its port. It can resize or take out the tree stage's
-# delay cells there, or add one of the trim cells, or a lead cell ahead of one.
+# notes give them. The root trim brings each tree to them at its port. It can take out the tree stage's delay cells
+# there or resize the last one kept, and can add one of the chain cells at the port.
 export ROUTE_INSERTION_TARGETS = clk {2.626 1.091} aclk {2.555 1.021}
 export ROUTE_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export ROUTE_TRIM_LEAD_CELLS = sg13g2_buf_2 sg13g2_buf_4
+export ROUTE_TRIM_CHAIN_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 
 # Finish
 # Decap cells break the kit's Metal1 rules, so only plain fill goes in.
@@ -87,8 +87,8 @@ ROUTE_SETTINGS = FLOW_SDC ANTENNA_CELL DRT_ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_
     RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
 REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
-TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_LEAD_CELLS ANTENNA_CELL DRT_ANTENNA_ROUNDS \
-    GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_CHAIN_CELLS ANTENNA_CELL \
+    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST ROUTE_INSERTION_TARGETS
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 VIEWS_SETTINGS = RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST CORNERS VIEW_MODES

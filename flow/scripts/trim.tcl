@@ -22,11 +22,6 @@ foreach {clock clock_targets} $targets {
     }
 }
 
-# Choose the best chain at each port
-# The trials time each edit on the placement estimate, which then stays in place, so this stage reports no timing and
-# the finish stage times the trimmed design on its own extraction.
-set chains [choose_port_chains $targets $::env(ROUTE_TRIM_CELLS) $::env(ROUTE_TRIM_LEAD_CELLS)]
-
 # List the tree stage's delay cells at a port, nearest the port first
 proc port_delay_cells {clock} {
     set block [ord::get_db_block]
@@ -72,58 +67,110 @@ proc delay_cell_items {clock} {
     }]
 }
 
-# Apply one edit and return what undoes it
-# An edit either gives the delay cells anew, some kept and the last one perhaps resized, or adds a chain at the port.
-proc apply_edit {clock edit} {
-    lassign $edit kind cells
-    if {$kind eq "chain"} {
-        return [list chain [insert_port_chain $clock $cells clock_trim_$clock]]
+# Put a chain of buffers between a clock port and its net, the last buffer driving the net
+proc insert_port_chain {clock masters prefix} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set net [$bterm getNet]
+    set core [$block getCoreArea]
+    lassign [bterm_center $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set input [odb::dbNet_create $block "${prefix}_net_0"]
+    $input setSigType [$net getSigType]
+    $bterm disconnect
+    $bterm connect $input
+    set insts {}
+    foreach master_name $masters {
+        set index [llength $insts]
+        set inst [odb::dbInst_create $block [find_master $master_name] "${prefix}_$index"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        if {$index == [llength $masters] - 1} {
+            set output $net
+        } else {
+            set output [odb::dbNet_create $block "${prefix}_net_[expr {$index + 1}]"]
+            $output setSigType [$net getSigType]
+        }
+        [$inst findITerm X] connect $output
+        lappend insts $inst
+        set input $output
     }
-    set before [delay_cell_items $clock]
-    set_delay_cells $clock $cells
-    return [list cells $before]
+    return $insts
 }
 
-proc describe_edit {edit} {
-    lassign $edit kind cells
-    if {$kind eq "chain"} {
-        return "chain [join $cells { }]"
+# Take such a chain out again
+proc remove_port_chain {clock insts} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set net [[[lindex $insts end] findITerm X] getNet]
+    set nets [lmap inst $insts {[$inst findITerm A] getNet}]
+    foreach inst $insts {
+        odb::dbInst_destroy $inst
     }
-    return "delay cells {[join [lmap cell $cells {lindex $cell 0}] { }]}"
+    $bterm disconnect
+    $bterm connect $net
+    foreach chain_net $nets {
+        odb::dbNet_destroy $chain_net
+    }
+}
+
+# Apply one edit and return what undoes it
+# An edit gives the delay cells anew, some kept and the last one perhaps resized, and may add a chain at the port.
+proc apply_edit {clock edit} {
+    lassign $edit cells chain
+    set before [delay_cell_items $clock]
+    set_delay_cells $clock $cells
+    set inserted {}
+    if {[llength $chain]} {
+        set inserted [insert_port_chain $clock $chain clock_trim_$clock]
+    }
+    return [list $before $inserted]
 }
 
 proc undo_edit {clock undo} {
-    lassign $undo kind items
-    if {$kind eq "chain"} {
-        remove_port_chain $clock $items
-    } else {
-        set_delay_cells $clock $items
+    lassign $undo before inserted
+    if {[llength $inserted]} {
+        remove_port_chain $clock $inserted
     }
+    set_delay_cells $clock $before
 }
 
-# Weigh the delay cells' edits against the best chain
-# The edits keep the first few delay cells and take out the rest, and may resize the last one kept.
+proc describe_edit {edit} {
+    lassign $edit cells chain
+    set text "delay cells {[join [lmap cell $cells {lindex $cell 0}] { }]}"
+    if {[llength $chain]} {
+        append text ", chain {[join $chain { }]}"
+    }
+    return $text
+}
+
+# Time an edit with the root wire lumped
+# An edit drops the extracted parasitics of the nets whose pins it moves, so the long wire into the tree gets its
+# extracted capacitance back as a lumped load, corner by corner, and every edit is timed the same way against the
+# unchanged cells. The load is taken off again after each edit, since a later edit can give the net another place. On r14's repaired design this put clk 147 ps earlier at the slow corner and 42 ps at the fast one
+# for a larger last delay cell, where routing and extraction gave 149 and 41 ps.
+proc lumped_means {clock load wire_caps} {
+    set net [get_nets -of_objects [get_pins $load]]
+    set means {}
+    foreach corner $::env(CORNERS) {
+        set_load -max [expr {[dict get $wire_caps $corner] * 1e12}] $net
+        dict set means $corner [mean_of [arrival_values [register_clock_arrivals] $clock $corner]]
+    }
+    set_load -max 0.0 $net
+    return $means
+}
+
+# Weigh every edit
+# The edits keep the first few delay cells and take out the rest, may resize the last one kept, and may add a chain.
+# A chain in place of every delay cell is left out, since its timing with the lumped wire came out hundreds of ps
+# late in r14, where a delay cell of the same kind stands for it.
 set block [ord::get_db_block]
 set edits {}
 foreach {clock clock_targets} $targets {
     set items [delay_cell_items $clock]
     set cells [port_delay_cells $clock]
-    set candidates {}
-    if {[llength [dict get $chains $clock]]} {
-        lappend candidates [list chain [dict get $chains $clock]]
-    }
-    for {set kept 0} {$kept <= [llength $items]} {incr kept} {
-        if {$kept < [llength $items]} {
-            lappend candidates [list cells [lrange $items 0 [expr {$kept - 1}]]]
-        }
-        if {$kept == 0} continue
-        lassign [lindex $items [expr {$kept - 1}]] old_master name location dont_touch
-        foreach master_name $::env(ROUTE_TRIM_CELLS) {
-            if {$master_name eq $old_master} continue
-            lappend candidates [list cells [concat [lrange $items 0 [expr {$kept - 2}]] \
-                [list [list $master_name ${name}_resized $location $dont_touch]]]]
-        }
-    }
     set net [expr {[llength $cells] ? [[[lindex $cells end] findITerm X] getNet] : [[$block findBTerm $clock] getNet]}]
     set load ""
     foreach iterm [$net getITerms] {
@@ -132,22 +179,50 @@ foreach {clock clock_targets} $targets {
             break
         }
     }
-    set base [pin_clock_arrival $load $clock]
+    if {$load eq ""} {
+        error "root trim: the $clock port drives no cell"
+    }
+    set wire_caps {}
+    foreach corner $::env(CORNERS) {
+        set sta_net [sta::find_net [$net getName]]
+        dict set wire_caps $corner [sta::Net_wire_capacitance $sta_net [sta::find_scene $corner] max]
+    }
+    set delay_edits [list $items]
+    for {set kept 0} {$kept <= [llength $items]} {incr kept} {
+        if {$kept < [llength $items]} {
+            lappend delay_edits [lrange $items 0 [expr {$kept - 1}]]
+        }
+        if {$kept == 0} continue
+        lassign [lindex $items [expr {$kept - 1}]] old_master name location dont_touch
+        foreach master_name $::env(ROUTE_TRIM_CELLS) {
+            if {$master_name eq $old_master} continue
+            lappend delay_edits [concat [lrange $items 0 [expr {$kept - 2}]] \
+                [list [list $master_name ${name}_resized $location $dont_touch]]]
+        }
+    }
+    set chains [concat [list {}] [lmap master_name $::env(ROUTE_TRIM_CHAIN_CELLS) {list $master_name}]]
+    set undo [apply_edit $clock [list $items {}]]
+    set base [lumped_means $clock $load $wire_caps]
+    undo_edit $clock $undo
     set best {}
     set best_width [tcl::mathfunc::max {*}[lmap {corner miss} [dict get $misses $clock] {expr {abs($miss)}}]]
-    foreach candidate $candidates {
-        set undo [apply_edit $clock $candidate]
-        estimate_parasitics -placement
-        set trial [pin_clock_arrival $load $clock]
-        undo_edit $clock $undo
-        set width [tcl::mathfunc::max {*}[lmap {corner miss} [dict get $misses $clock] {
-            expr {abs($miss + [dict get $trial $corner] - [dict get $base $corner])}
-        }]]
-        puts [format "root trim: %s with %s, %.0f ps from its targets at the worse corner" $clock \
-            [describe_edit $candidate] [expr {$width * 1e12}]]
-        if {$width < $best_width} {
-            set best $candidate
-            set best_width $width
+    foreach cells $delay_edits {
+        foreach chain $chains {
+            if {$cells eq $items && ![llength $chain]} continue
+            if {[llength $items] && ![llength $cells] && [llength $chain]} continue
+            set candidate [list $cells $chain]
+            set undo [apply_edit $clock $candidate]
+            set trial [lumped_means $clock $load $wire_caps]
+            undo_edit $clock $undo
+            set width [tcl::mathfunc::max {*}[lmap {corner miss} [dict get $misses $clock] {
+                expr {abs($miss + [dict get $trial $corner] - [dict get $base $corner])}
+            }]]
+            puts [format "root trim: %s with %s, %.0f ps from its targets at the worse corner" $clock \
+                [describe_edit $candidate] [expr {$width * 1e12}]]
+            if {$width < $best_width} {
+                set best $candidate
+                set best_width $width
+            }
         }
     }
     puts [format "root trim: %s takes %s, %.0f ps from its targets at the worse corner" $clock \
@@ -156,6 +231,7 @@ foreach {clock clock_targets} $targets {
 }
 
 # Make the edits and route them
+# The finish stage times the trimmed design on its own extraction.
 set problems 0
 if {[llength [concat {*}[dict values $edits]]]} {
     set drc_report $::env(REPORTS_DIR)/5_8_trim_drc.rpt

@@ -86,16 +86,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off on that database and the floorplan check with its failing case |
+| `make ci` | the test command of CI: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off on that database, the floorplan check with its failing case and the tap update testbench with its mutant |
 | `make bench` | the twelve testbench runs at the default 16 lanes; `make bench-lanes32` at 32 lanes |
 | `make cases` | regenerates the testbench cases in `tests/cases/` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks |
-| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation and the mutant proofs |
+| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs and the tap update testbench |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
 | `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
 | `make prove-mutants` | proves the three surviving mutants equivalent by k-induction |
+| `make test-tap-update` | the tap update's own testbench, whose weakest-tap choices catch the mutant that the locked testbench leaves (`make test-tap-update-mutant` runs it on that mutant and passes when it fails there) |
 | `make booth-synthesis` | synthesizes the Booth multiplier alone with kept, hieropt and flat adders |
 | `make census` | the census of the final database by kind, the clock power by tree level, the repair buffers by cause and the clock-net fanout, from the database and sign-off's output (`make test-census` is its failing case) |
 | `make bank-census` | every register bank of 8 or more flops with its load enable and that enable's duty in the workload run |
