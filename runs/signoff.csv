@@ -3,18 +3,18 @@ mulgara,bench_lanes,16
 mulgara,bench_latency_cycles,2
 mulgara,bench_passes,64
 mulgara,bench_profile_cycles,16451
-mulgara,cell_area_um2,820951
+mulgara,cell_area_um2,809034
 mulgara,core_area_um2,2.22777e+06
 mulgara,die_area_um2,2.29433e+06
 mulgara,die_aspect,1.50167
 mulgara,excepted_endpoints,4832
 mulgara,exceptions,4
-mulgara,hold_slack_ns,0.096561
+mulgara,hold_slack_ns,0.090121
 mulgara,max_delays_ns,24.165
 mulgara,pass_cycles,257.047
 mulgara,period_ns,8.33
-mulgara,power_mw,21.9287
-mulgara,setup_slack_ns,0.057836
+mulgara,power_mw,20.5827
+mulgara,setup_slack_ns,0.02902
 mulgara,synth_cells,36590
-mulgara,timed_endpoints,33242
-mulgara,wire_length_um,2.03667e+06
+mulgara,timed_endpoints,33468
+mulgara,wire_length_um,2.02716e+06
