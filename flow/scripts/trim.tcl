@@ -22,6 +22,13 @@ foreach {clock clock_targets} $targets {
     }
 }
 
+# List what the route repair left over a limit
+# The repair buffers each net over a slew or capacitance limit once, and its new wires can push a neighbouring net
+# over (r14 left a 650 um net of six fanout buffers at 2.57 ns against 2.51 ns). Those nets are buffered here and
+# routed with the trim's edits.
+set violators [lsort -unique [concat [electrical_violators] [crowded_macro_outputs]]]
+puts "root trim: [llength $violators] pins over a slew or capacitance limit after the route repair"
+
 # List the tree stage's delay cells at a port, nearest the port first
 proc port_delay_cells {clock} {
     set block [ord::get_db_block]
@@ -233,7 +240,7 @@ foreach {clock clock_targets} $targets {
 # Make the edits and route them
 # The finish stage times the trimmed design on its own extraction.
 set problems 0
-if {[llength [concat {*}[dict values $edits]]]} {
+if {[llength [concat {*}[dict values $edits]]] || [llength $violators]} {
     set drc_report $::env(REPORTS_DIR)/5_8_trim_drc.rpt
     set route_args [list -output_drc $drc_report -verbose 1]
     route_edits "root trim" $route_args {
@@ -242,11 +249,12 @@ if {[llength [concat {*}[dict values $edits]]]} {
                 apply_edit $clock $edit
             }
         }
+        buffer_violating_nets $violators
     }
     set antennas [repair_antenna_rounds $route_args 5_8_trim]
     set problems [route_problems "root trim" $drc_report $antennas]
 } else {
-    puts "root trim: no edit brings a tree nearer its targets"
+    puts "root trim: no edit brings a tree nearer its targets, and no net is over a limit"
 }
 write_stage $::env(STAGE_DB)
 if {$problems} {
