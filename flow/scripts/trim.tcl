@@ -74,52 +74,27 @@ proc delay_cell_items {clock} {
     }]
 }
 
-# Put a chain of buffers between a clock port and its net, the last buffer driving the net
+# Put a chain of buffers between a clock port and its loads, nearest the port first
 proc insert_port_chain {clock masters prefix} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $clock]
-    set net [$bterm getNet]
     set core [$block getCoreArea]
     lassign [bterm_center $bterm] x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-    set input [odb::dbNet_create $block "${prefix}_net_0"]
-    $input setSigType [$net getSigType]
-    $bterm disconnect
-    $bterm connect $input
+    set net [$bterm getNet]
     set insts {}
     foreach master_name $masters {
-        set index [llength $insts]
-        set inst [odb::dbInst_create $block [find_master $master_name] "${prefix}_$index"]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $input
-        if {$index == [llength $masters] - 1} {
-            set output $net
-        } else {
-            set output [odb::dbNet_create $block "${prefix}_net_[expr {$index + 1}]"]
-            $output setSigType [$net getSigType]
-        }
-        [$inst findITerm X] connect $output
+        set inst [buffer_net $net $master_name "${prefix}_[llength $insts]" [list $x $y]]
+        set net [[$inst findITerm X] getNet]
         lappend insts $inst
-        set input $output
     }
     return $insts
 }
 
-# Take such a chain out again
-proc remove_port_chain {clock insts} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $clock]
-    set net [[[lindex $insts end] findITerm X] getNet]
-    set nets [lmap inst $insts {[$inst findITerm A] getNet}]
-    foreach inst $insts {
-        odb::dbInst_destroy $inst
-    }
-    $bterm disconnect
-    $bterm connect $net
-    foreach chain_net $nets {
-        odb::dbNet_destroy $chain_net
+proc remove_port_chain {insts} {
+    foreach inst [lreverse $insts] {
+        unbuffer_net $inst
     }
 }
 
@@ -139,7 +114,7 @@ proc apply_edit {clock edit} {
 proc undo_edit {clock undo} {
     lassign $undo before inserted
     if {[llength $inserted]} {
-        remove_port_chain $clock $inserted
+        remove_port_chain $inserted
     }
     set_delay_cells $clock $before
 }
@@ -156,8 +131,9 @@ proc describe_edit {edit} {
 # Time an edit with the root wire lumped
 # An edit drops the extracted parasitics of the nets whose pins it moves, so the long wire into the tree gets its
 # extracted capacitance back as a lumped load, corner by corner, and every edit is timed the same way against the
-# unchanged cells. The load is taken off again after each edit, since a later edit can give the net another place. On r14's repaired design this put clk 147 ps earlier at the slow corner and 42 ps at the fast one
-# for a larger last delay cell, where routing and extraction gave 149 and 41 ps.
+# unchanged cells. The load is taken off again after each edit, since a later edit can give the net another place.
+# On r14's repaired design this put clk 147 ps earlier at the slow corner and 42 ps at the fast one for a larger last
+# delay cell, where routing and extraction gave 149 and 41 ps.
 proc lumped_means {clock load wire_caps} {
     set net [get_nets -of_objects [get_pins $load]]
     set means {}
@@ -171,8 +147,6 @@ proc lumped_means {clock load wire_caps} {
 
 # Weigh every edit
 # The edits keep the first few delay cells and take out the rest, may resize the last one kept, and may add a chain.
-# A chain in place of every delay cell is left out, since its timing with the lumped wire came out hundreds of ps
-# late in r14, where a delay cell of the same kind stands for it.
 set block [ord::get_db_block]
 set edits {}
 foreach {clock clock_targets} $targets {
@@ -216,7 +190,6 @@ foreach {clock clock_targets} $targets {
     foreach cells $delay_edits {
         foreach chain $chains {
             if {$cells eq $items && ![llength $chain]} continue
-            if {[llength $items] && ![llength $cells] && [llength $chain]} continue
             set candidate [list $cells $chain]
             set undo [apply_edit $clock $candidate]
             set trial [lumped_means $clock $load $wire_caps]
