@@ -138,3 +138,23 @@ cause and the fix for each.
      - 0
      - 820,951
      - 43,213
+   * - r13
+     - r12's stitched database, four tree settings, one taken to GDS at 6 threads
+     - GDS, sign-off's power check only
+     - +0.003 (tree stage)
+     - 0
+     - +0.099 (tree stage)
+     - 0
+     - not run
+     - not run
+     - not run
+   * - r14
+     - efa257a, with 519e330 and 379a7e3 pulled at the route repair
+     - GDS and sign-off (record source; structure and electrical failed)
+     - +0.029
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 809,034
+     - 43,202
