@@ -62,4 +62,4 @@ signoff-run:
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
     check-views test-check-views model-correlation test-model-correlation prove-mutants test-prove-mutants \
-    test-tap-update test-tap-update-mutant
+    test-tap-update test-tap-update-mutant test-extraction

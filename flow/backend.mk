@@ -38,8 +38,8 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BALANCE_CELL = sg13g2_buf_8
 export CTS_BALANCE_SPACING = 200
 export CTS_DELAY_CELL = sg13g2_buf_2
-# Release 1.0's mean insertion delays at the tree stage, in ns at the slow and fast corners. Extraction took them to
-# the figures in the integration notes (clk 2.626 and 1.091 ns, aclk 2.555 and 1.021 ns).
+# Release 1.0's mean insertion delays at the tree stage, in ns at the slow and fast corners. Routing and extraction
+# took them to clk 2.626 and 1.116 ns, aclk 2.555 and 1.049 ns (ROUTE_INSERTION_TARGETS below).
 export CTS_INSERTION_TARGETS = clk {2.960 1.452} aclk {2.856 1.365}
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
@@ -57,12 +57,17 @@ export DRT_ANTENNA_ROUNDS = 3
 export ECO_BUFFER_CELL = sg13g2_buf_4
 # SRAM read-data nets are buffered above 90% of the macros' 64 fF output limit.
 export ROUTE_MACRO_CAP_FF = 57.6
-# Release 1.0's mean insertion delays on the extracted design, in ns at the slow and fast corners, as the integration
-# notes give them. The root trim brings each tree to them at its port. It can take out the tree stage's delay cells
-# there or resize the last one kept, and can add one of the chain cells at the port.
-export ROUTE_INSERTION_TARGETS = clk {2.626 1.091} aclk {2.555 1.021}
+# Release 1.0's mean insertion delays on the extracted design, in ns at the slow and fast corners, from the clock
+# report of r09's database rebuilt from its commit and extracted with each corner's own factor. The integration notes
+# of 1.0 gave 1.091 and 1.021 ns at the fast corner, where the extraction had scaled the fast capacitance twice. The
+# root trim brings each tree to them at its port. It can take out the delay cells there or resize the last one kept,
+# and can add one of the chain cells at the port.
+export ROUTE_INSERTION_TARGETS = clk {2.626 1.116} aclk {2.555 1.049}
 export ROUTE_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ROUTE_TRIM_CHAIN_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+# The trim works in rounds, each on a new extraction, until every tree is within the band at both corners.
+export ROUTE_TRIM_ROUNDS = 3
+export ROUTE_TRIM_BAND = 0.010
 
 # Finish
 # Decap cells break the kit's Metal1 rules, so only plain fill goes in.
@@ -87,15 +92,16 @@ ROUTE_SETTINGS = FLOW_SDC ANTENNA_CELL DRT_ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_
     RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
 REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ANTENNA_CELL DRT_ANTENNA_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST
-TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_CHAIN_CELLS ANTENNA_CELL \
-    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_CHAIN_CELLS ROUTE_TRIM_ROUNDS \
+    ROUTE_TRIM_BAND ANTENNA_CELL DRT_ANTENNA_ROUNDS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST \
+    GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST ROUTE_INSERTION_TARGETS
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 VIEWS_SETTINGS = RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST CORNERS VIEW_MODES
 
 $(VIEWS_DIR)/%: SHELL := /bin/bash
 scan-sim test-scan-sim clock-report check-current test-check-current xcheck xcheck-netlist test-xcheck \
-    test-gds-vias: SHELL := /bin/bash
+    test-gds-vias test-extraction: SHELL := /bin/bash
 
 # Stage stamps
 $(FLOW_OUT)/stitch.stamp: $(PLACE_DB) flow-stamps
@@ -145,8 +151,20 @@ $(ROUTE_DB): $(FLOW_OUT)/route.stamp
 $(REPAIR_DB): $(FLOW_OUT)/repair.stamp
 	$(call flow_stage,repair_route,$(ROUTE_DB))
 
+# The root trim runs in rounds, each a session of its own, until a round makes no edit
 $(TRIM_DB): $(FLOW_OUT)/trim.stamp
-	$(call flow_stage,trim,$(REPAIR_DB))
+	@mkdir -p $(FLOW_LOGS) $(REPORTS_DIR)
+	@echo "=== trim: $(notdir $@)"
+	@set -o pipefail; start=$$(date +%s); previous=$(REPAIR_DB); \
+	    for round in $$(seq 1 $(ROUTE_TRIM_ROUNDS)); do \
+	        rm -f $@.round$$round $@.round$$round.done; \
+	        TRIM_ROUND=$$round PREVIOUS_DB=$$previous STAGE_DB=$@.round$$round $(FLOW_OPENROAD) \
+	            $(FLOW_SCRIPTS)/trim.tcl 2>&1 | tee $(FLOW_LOGS)/5_8_trim_round$$round.log || exit 1; \
+	        previous=$@.round$$round; \
+	        if [ -e $@.round$$round.done ]; then break; fi; \
+	    done; \
+	    cp $$previous $@.tmp && echo "=== trim: done in $$(( $$(date +%s) - start )) s"
+	@mv $@.tmp $@
 
 # Fill, final database and GDS
 $(FINAL_DB): $(FLOW_OUT)/finish.stamp
@@ -207,7 +225,7 @@ SCAN_SIM_NETLIST ?= $(FINAL_NETLIST)
 CLOCK_REPORT_DB ?= $(FINAL_DB)
 SIGNOFF_IR_DIR ?= build/signoff/mulgara/ir
 
-.PHONY: scan-sim test-scan-sim clock-report check-utilization check-current test-check-current
+.PHONY: scan-sim test-scan-sim clock-report check-utilization check-current test-check-current test-extraction
 .PHONY: xcheck xcheck-netlist test-xcheck test-gds-vias backend-tests
 scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_CHAIN_FILE)
 	python3 scripts/scan_shift_sim --netlist $(SCAN_SIM_NETLIST) --chains $(SCAN_CHAIN_FILE) --work build/scan-sim
@@ -225,6 +243,11 @@ clock-report: $(CLOCK_REPORT_DB)
 
 test-gds-vias: $(FINAL_GDS)
 	bash tests/gds/lost_vias.sh $(FINAL_DEF) build/gds-lost-vias
+
+# Extracts the final database as the flow does and checks each corner's capacitance against its factor
+test-extraction: $(FINAL_DB)
+	set -o pipefail; FINAL_DB=$(FINAL_DB) EXTRACTION_TEST_DIR=build/extraction-test $(FLOW_OPENROAD) \
+	    tests/extraction/extraction_test.tcl 2>&1 | tee build/extraction-test.log
 
 check-current:
 	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL_DEF) $(SIGNOFF_IR_DIR)/VDD.current.csv \

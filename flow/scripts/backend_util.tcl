@@ -238,17 +238,61 @@ proc unbuffer_net {buffer} {
 
 # Extract the routed parasitics for each corner
 # The kit ships one set of extraction rules, which are nominal, so each corner scales the capacitance by its factor.
-# The SPEF files are written with the prefix given and then read for timing.
+# adjust_rc scales the extracted values by the ratio of its factors to those of its previous call in the session, and
+# a new extraction does not reset them: called with each corner's own factor, the second corner got 0.88 / 1.12 of the
+# nominal capacitance at the fast corner, and a second extraction in one session 1.12 / 0.88 at the slow one. So the
+# design is extracted once, each call is given the corner's factor times the factor in force at the extraction, and
+# the session keeps that factor in ::rcx_factor. The SPEF files are written with the prefix given, with a nominal one
+# beside them, checked against it by their total capacitance, and then read for timing.
+set ::rcx_factor 1.0
 proc extract_corners {prefix} {
     define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set base $::rcx_factor
+    set files [list nominal 1.0 ${prefix}_nominal.spef]
     foreach corner $::env(CORNERS) {
-        set factor $::env(RCX_CAP_FACTOR_[string toupper $corner])
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-        write_spef ${prefix}_$corner.spef
-        puts "extraction: $corner with $factor of the nominal capacitance, written to ${prefix}_$corner.spef"
+        lappend files $corner $::env(RCX_CAP_FACTOR_[string toupper $corner]) ${prefix}_$corner.spef
     }
+    foreach {corner factor file} $files {
+        set ::rcx_factor [expr {$factor * $base}]
+        adjust_rc -res_factor 1.0 -cc_factor $::rcx_factor -gndc_factor $::rcx_factor
+        write_spef $file
+    }
+    check_spef_factors $prefix
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
+}
+
+# Check each corner's SPEF file against the nominal one by their total capacitance
+proc check_spef_factors {prefix} {
+    set nominal [spef_total_capacitance ${prefix}_nominal.spef]
+    foreach corner $::env(CORNERS) {
+        set factor $::env(RCX_CAP_FACTOR_[string toupper $corner])
+        set ratio [expr {[spef_total_capacitance ${prefix}_$corner.spef] / $nominal}]
+        puts [format "extraction: %s with %.4f of the nominal capacitance (factor %s) in %s_%s.spef" $corner $ratio \
+            $factor $prefix $corner]
+        if {abs($ratio - $factor) > 0.001 * $factor} {
+            error "extraction: ${prefix}_$corner.spef holds $ratio of the nominal capacitance, not $factor"
+        }
+    }
+}
+
+# Sum the total capacitance of every net in a SPEF file
+# Each net's *D_NET line gives its total, coupling included; a file without any fails.
+proc spef_total_capacitance {file} {
+    set total 0.0
+    set nets 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set total [expr {$total + [lindex $line 2]}]
+            incr nets
+        }
+    }
+    close $channel
+    if {!$nets || $total <= 0.0} {
+        error "extraction: $file holds no net's capacitance"
+    }
+    return $total
 }
