@@ -158,3 +158,13 @@ cause and the fix for each.
      - 0
      - 809,034
      - 43,202
+   * - r15
+     - e67fa35, fresh clone
+     - GDS, views and sign-off: SIGNOFF PASS, own checks passed
+     - +0.029
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 809,048
+     - 43,203
