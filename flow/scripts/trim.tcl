@@ -312,9 +312,10 @@ if {![dict size $edits] && ![llength $violators]} {
     set problems [route_problems $label $drc_report $antennas]
 }
 write_stage $::env(STAGE_DB)
+# The next round and the finish stage time the extraction in a session of their own. Timed here, the trees read 7 to
+# 10 ps early in trial runs on r15's database: the lumped loads of the weighing stay on the nets in this session.
 if {[dict size $edits] || [llength $violators]} {
     extract_corners $::env(REPORTS_DIR)/5_8_trim_round$round
-    report_insertion "$label after" $targets
 }
 if {$problems} {
     error "root trim: the routing is not clean"
