@@ -6,6 +6,7 @@ GRT_DB = $(FLOW_OUT)/5_5_grt.odb
 ROUTE_DB = $(FLOW_OUT)/5_6_route.odb
 REPAIR_DB = $(FLOW_OUT)/5_7_repair.odb
 TRIM_DB = $(FLOW_OUT)/5_8_trim.odb
+ECO_DB = $(FLOW_OUT)/5_9_eco.odb
 FINAL_DB = $(FLOW_OUT)/6_final.odb
 FINAL_GDS = $(FLOW_OUT)/6_final.gds
 export FINAL_DEF = $(FLOW_OUT)/6_final.def
@@ -68,6 +69,9 @@ export ROUTE_TRIM_CHAIN_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 # The trim works in rounds, each on a new extraction, until every tree is within the band at both corners.
 export ROUTE_TRIM_ROUNDS = 3
 export ROUTE_TRIM_BAND = 0.010
+# The route ECO repairs what is left above these margins, in ns, so that its own new wires keep the slack positive.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Finish
 # Decap cells break the kit's Metal1 rules, so only plain fill goes in.
@@ -95,6 +99,9 @@ REPAIR_SETTINGS = FLOW_SDC ECO_BUFFER_CELL ROUTE_MACRO_CAP_FF ANTENNA_CELL DRT_A
 TRIM_SETTINGS = FLOW_SDC ROUTE_INSERTION_TARGETS ROUTE_TRIM_CELLS ROUTE_TRIM_CHAIN_CELLS ROUTE_TRIM_ROUNDS \
     ROUTE_TRIM_BAND ANTENNA_CELL DRT_ANTENNA_ROUNDS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST \
     GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS = FLOW_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_CELL DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST ECO_BUFFER_CELL \
+    ROUTE_MACRO_CAP_FF
 FINISH_SETTINGS = FLOW_SDC FILL_CELLS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST ROUTE_INSERTION_TARGETS
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 VIEWS_SETTINGS = RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST CORNERS VIEW_MODES
@@ -122,8 +129,12 @@ $(FLOW_OUT)/repair.stamp: $(ROUTE_DB) flow-stamps
 $(FLOW_OUT)/trim.stamp: $(REPAIR_DB) flow-stamps
 	$(call flow_stamp,$(REPAIR_DB) $(FLOW_SCRIPTS)/trim.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(TRIM_SETTINGS))
 
-$(FLOW_OUT)/finish.stamp: $(TRIM_DB) flow-stamps
-	$(call flow_stamp,$(TRIM_DB) $(FLOW_SCRIPTS)/finish.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(FINISH_SETTINGS))
+$(FLOW_OUT)/eco.stamp: $(TRIM_DB) flow-stamps
+	$(call flow_stamp,$(TRIM_DB) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(ROUTE_UTIL) \
+	    $(FLOW_CONSTRAINTS),$(ECO_SETTINGS))
+
+$(FLOW_OUT)/finish.stamp: $(ECO_DB) flow-stamps
+	$(call flow_stamp,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(FINISH_SETTINGS))
 
 $(FLOW_OUT)/gds.stamp: $(FINAL_DB) flow-stamps
 	$(call flow_stamp,$(FINAL_DEF) $(FLOW_SCRIPTS)/check_vias.py $(PLATFORM_DIR)/sg13g2.lyt,$(GDS_SETTINGS))
@@ -166,9 +177,16 @@ $(TRIM_DB): $(FLOW_OUT)/trim.stamp
 	    cp $$previous $@.tmp && echo "=== trim: done in $$(( $$(date +%s) - start )) s"
 	@mv $@.tmp $@
 
+# The route ECO extracts the trimmed database in a session of its own and then repairs in another
+$(ECO_DB): $(FLOW_OUT)/eco.stamp
+	@mkdir -p $(FLOW_LOGS) $(REPORTS_DIR)
+	set -o pipefail; PREVIOUS_DB=$(TRIM_DB) EXTRACT_PREFIX=$(REPORTS_DIR)/5_9_eco_before $(FLOW_OPENROAD) \
+	    $(FLOW_SCRIPTS)/extract.tcl 2>&1 | tee $(FLOW_LOGS)/5_9_eco_extract.log
+	$(call flow_stage,eco,$(TRIM_DB))
+
 # Fill, final database and GDS
 $(FINAL_DB): $(FLOW_OUT)/finish.stamp
-	$(call flow_stage,finish,$(TRIM_DB))
+	$(call flow_stage,finish,$(ECO_DB))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB) ;
 
@@ -208,13 +226,14 @@ $(VIEWS_DIR)/mulgara.pins: $(VIEWS_DIR)/views.stamp
 	set -o pipefail; FINAL_DB=$(FINAL_DB) FINAL_GDS=$(FINAL_GDS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/7_views.log
 
-.PHONY: stitch cts grt route route-repair trim finish gds views backend
+.PHONY: stitch cts grt route route-repair trim eco finish gds views backend
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 route-repair: $(REPAIR_DB)
 trim: $(TRIM_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/mulgara.pins

@@ -26,11 +26,12 @@ STAGES = [
     ("5_6_route", "detail route"),
     ("5_7_repair", "route repair"),
     ("5_8_trim", "root trim"),
+    ("5_9_eco", "route ECO"),
 ]
 FINAL_STAGE = "finish"
 
-# Release 1.0's flow had no root trim stage
-OPTIONAL_STAGES = {"5_8_trim"}
+# Release 1.0's flow had no root trim stage, and the route ECO came after r15
+OPTIONAL_STAGES = {"5_8_trim", "5_9_eco"}
 
 CLOCK_LEVELS = ["root and trunk", "clones", "delay cells", "leaves", "dummy loads"]
 REPAIR_CAUSES = ["port buffers", "scan enable tree", "reset trees", "load-enable fanout", "logic fanout",
