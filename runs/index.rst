@@ -168,3 +168,13 @@ cause and the fix for each.
      - 0
      - 809,048
      - 43,203
+   * - r16
+     - b75c831, fresh clone
+     - GDS, views and sign-off: SIGNOFF FAIL on slack alone (-0.023 ns at the slow corner); insertion band met
+     - -0.023
+     - -0.028
+     - +0.094
+     - 0
+     - 0
+     - 808,576
+     - 43,172
