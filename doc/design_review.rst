@@ -194,7 +194,8 @@ the released project, against the kit's limits, the chip's clock tree and the sc
      - high
      - Leaves keep 8 loads and about 60 um. The saving is sought above the leaves and in clone and delay cells, a
        clock gate drives at most 8 loads, and the census shows whether the levers together reach the power target.
-     - the clock-net fanout of the census (``make census``, no net over 8 in r12), and sign-off's fanout class
+     - the clock-net fanout of the census (``make census``, no net over 8 in r12 and r17), and sign-off's fanout
+       class
    * - P2
      - The block's SDC counts port budgets from its own mean clock arrival, so block sign-off passes whatever the
        insertion delay becomes. A tree 0.33 ns shorter at the slow corner leaves the chip 5.07 ns instead of 5.4 ns on
@@ -202,19 +203,20 @@ the released project, against the kit's limits, the chip's clock tree and the sc
      - high
      - Each clock's mean insertion delay stays within 25 ps of release 1.0's at the slow and fast corners, restored by
        one delay at the root where needed.
-     - the clock report (``make clock-report``) against the integration notes' table of 1.0, at both corners;
-       missed in r12 by up to 149 ps, and open
+     - the clock report (``make clock-report``) against the table of 1.0, at both corners, with 1.0's fast figures
+       measured again with the fixed extraction: missed in r12 (up to 149 ps) and r15 (up to 69 ps), met in r17
+       (16 ps at worst)
    * - P3
      - Every flop is a scan flop on one of the eight chains, so an ECO that uses a spare flop outside the chains adds
        state that scan can neither load nor observe, and its clock pin must reach a full leaf in metal alone.
      - low
      - Spare flops are scan flops on a nearby leaf, stitched into their domain's chain with D tied, each spare
        cluster has a spare clock buffer, and the chain lengths are restated.
-     - the scan flush with the spares in place (``make scan-sim``, r12), and the trial metal-only connection
+     - the scan flush with the spares in place (``make scan-sim``, r12 and r17), and the trial metal-only connection
        (``make eco-trial``, ``runs/eco_trial.rst``)
    * - P4
      - The 1.0 breakdown adds 47,483 synthesized, 6,774 tie, 1,965 clock, 1,474 hold and 4,482 repair cells to
        62,178 against 60,269 placed, so a cell target budgeted from it starts from a wrong base.
      - low
      - The breakdown is restated by kind from r09's database, and each lever's expected gain is set against it.
-     - the census by kind (``make census``) on r09's and r12's databases, in ``runs/census/``
+     - the census by kind (``make census``) on r09's, r12's, r15's and r17's databases, in ``runs/census/``

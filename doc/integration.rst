@@ -16,23 +16,30 @@ that stand side by side on the north edge.
 In scan shift both clocks run at 25 MHz in phase, with ``test_mode`` and ``scan_en`` high.
 
 The block's trees add the insertion delays below from the clock pin to the registers. Balance your own tree to the
-mean of each. The figures come from the clock report (``make clock-report``) of run r12, the release run of version
-1.1, with extracted parasitics and an ``sg13g2_buf_2`` driving each clock pin. Version 1.1's means are later than
-version 1.0's (run r09) by the amounts in the last column, so a chip tree balanced to 1.0 must move by them.
+mean of each. The figures come from the clock report (``make clock-report``) of run r17, the release run of version
+1.1, with extracted parasitics and an ``sg13g2_buf_2`` driving each clock pin. Version 1.1's means lie within 25 ps of
+version 1.0's (run r09) at both corners, by the amounts in the last column.
 
 ========  ======  =========  ========  =========  ========  =========  ======================
 clock     corner  registers  min (ns)  mean (ns)  max (ns)  skew (ns)  mean against 1.0 (ns)
 ========  ======  =========  ========  =========  ========  =========  ======================
-``clk``   slow    6,920      2.428     2.682      2.920     0.492      +0.056 (2.626)
-``clk``   fast    6,920      0.985     1.096      1.206     0.221      +0.005 (1.091)
-``aclk``  slow    162        2.645     2.704      2.770     0.125      +0.149 (2.555)
-``aclk``  fast    162        1.043     1.071      1.107     0.065      +0.050 (1.021)
+``clk``   slow        6,920     2.384      2.636     2.925      0.541  +0.010 (2.626)
+``clk``   fast        6,920     0.998      1.113     1.226      0.228  -0.003 (1.116)
+``aclk``  slow          162     2.519      2.545     2.609      0.090  -0.010 (2.555)
+``aclk``  fast          162     1.055      1.065     1.090      0.035  +0.016 (1.049)
 ========  ======  =========  ========  =========  ========  =========  ======================
 
-The mean of ``aclk`` lies 0.021 ns after that of ``clk`` at the slow corner and 0.025 ns before it at the fast one,
+Correction to the notes of version 1.0: their fast-corner means, 1.091 ns for ``clk`` and 1.021 ns for ``aclk``, were
+timed with 0.786 of the nominal wire capacitance instead of the fast corner's 0.88, because the flow's extraction
+scaled the capacitance a second time. The same database, rebuilt from commit 6a6f251 and extracted correctly, gives
+1.116 and 1.049 ns, so version 1.0's trees are 25 and 28 ps later at the fast corner than those notes said. Its
+slow-corner means (2.626 and 2.555 ns) stand. The last column compares with the corrected figures.
+
+The mean of ``aclk`` lies 0.091 ns before that of ``clk`` at the slow corner and 0.048 ns before it at the fast one,
 which the 0.3 ns allowance between the clocks covers. The five SRAM clock pins hang on leaves of the ``clk`` tree and
-are clocked between 2.591 and 2.689 ns at the slow corner and between 1.069 and 1.100 ns at the fast one. The
-registers count includes the 81 spare flops.
+are clocked between 2.565 and 2.666 ns at the slow corner and between 1.097 and 1.134 ns at the fast one. The
+registers count includes the 81 spare flops. The ``clk`` skew (0.541 and 0.228 ns) is wider than version 1.0's (0.384
+and 0.156 ns), since the 51 bank gates add gated branches; ``aclk``'s is 0.090 and 0.035 ns (1.0: 0.075 and 0.038 ns).
 
 Resets
 ------
@@ -68,21 +75,21 @@ Power
 which the block leaves free. The five SRAMs take their supplies from the block's grid. Signals use Metal2 to Metal5
 only.
 
-The figures below are sign-off's and the current density check's on run r12 (version 1.1), beside run r09 (version
+The figures below are sign-off's and the current density check's on run r17 (version 1.1), beside run r09 (version
 1.0). The power comes from the activity of the testbench's workload run, simulated on the final netlist over
 1.127 ms, at the typical corner (1.20 V, 25 C) with extracted parasitics. Glitch power is left out.
 
 =========================================  ==================================  ==================================
-item                                       r12 (version 1.1)                   r09 (version 1.0)
+item                                       r17 (version 1.1)                   r09 (version 1.0)
 =========================================  ==================================  ==================================
-power, total                               21.93 mW                            27.08 mW
-clock tree                                 8.53 mW                             10.33 mW
+power, total                               20.61 mW                            27.08 mW
+clock tree                                 7.21 mW                             10.33 mW
 registers                                  8.87 mW                             12.16 mW
 logic                                      2.40 mW                             2.45 mW
 SRAMs                                      2.13 mW                             2.13 mW
-leakage (within the above)                 0.012 mW                            0.013 mW
+leakage (within the above)                 0.011 mW                            0.013 mW
 static IR drop, worst rail                 0.82 mV (0.07%)                     1.07 mV (0.09%)
-grid current density, worst layer          Metal1 at 24.1% of its DC limit     Metal1 at 31.9% of its DC limit
+grid current density, worst layer          Metal1 at 26.5% of its DC limit     Metal1 at 31.9% of its DC limit
 =========================================  ==================================  ==================================
 
 The IR drop is fed over the TopMetal1 pins with ideal supplies and leaves out the chip's own grid, so your share of
@@ -94,7 +101,7 @@ Sign-off checks
 The layout passed DRC with the kit's KLayout decks, the main rules (front end, back end and wells) and the extra
 rules, 862 rules in all, without the density rules. LVS extracts the GDS and compares every pin of every instance
 with the database. The SRAMs are the kit's black boxes, and their pins and edges are checked. Both ran in sign-off of
-runs r09 and r12.
+runs r09 and r17.
 
 Timing models
 -------------
@@ -106,9 +113,9 @@ the insertion delay of the clock section. The view SDCs (``mulgara_func.sdc``, `
 the final netlist flat with a corner's SPEF, and are not read with the models.
 
 The models are written at nominal delay with an ``sg13g2_buf_2`` transition on ``clk`` and ``aclk``, so apply your own
-on-chip variation to their arcs. Against the block's derated flat sign-off, the inputs then still need about 0.22 ns
-of setup and 0.12 ns of hold at the slow corner (0.10 and 0.05 ns at the fast one) in run r12, or you can time those
-ports flat.
+on-chip variation to their arcs. Against the block's derated flat sign-off, the inputs then still need about
+0.21 ns of setup and 0.14 ns of hold at the slow corner (0.08 and 0.07 ns at the fast one) in run r17, or you can time
+those ports flat.
 The models do not hold the bound on the resets, the reset bypass of the shift mode, ``scan_en`` and ``test_mode``,
 transitions at the data pins, a separate early clock-to-output delay, the typical corner, pin limits or power. Time
 ``rst_n`` and ``aresetn`` from the final netlist, the SPEF and the view SDC. ``make model-correlation`` compares each
@@ -120,7 +127,7 @@ Scan
 
 The block has eight scan chains, one from each ``scan_in[i]`` to the ``scan_out[i]`` of the same index. Every flop of
 the block is a scan flop (``sg13g2_sdfrbpq_1``), and the chains are stitched by placement after the clock tree is
-known. The counts of version 1.1 (run r12) below include the 81 spare flops, 5 to 14 a chain.
+known. The counts of version 1.1 (run r17) below include the 81 spare flops, 5 to 14 a chain.
 
 =====  ==============  ===============  =====  ============================================================
 chain  input           output           flops  clock domains

@@ -530,24 +530,31 @@ tie cells. The leaves themselves stay, because the kit's fanout limit of 8 sets 
 Outcome
 ~~~~~~~
 
-Release 1.1's run r12 reached the cell and area targets and missed the power target by 0.23 mW. The census of its
-final database (``runs/census/``) gives the figures below against the prediction.
+Release 1.1's run r17 reached all three targets. The first candidate, r12, missed the power target by 0.23 mW. The
+census of each final database (``runs/census/``) gives the figures below against the prediction.
 
-==========================  =============  =============  =============  ==========
-figure                      release 1.0    predicted      release 1.1    target
-==========================  =============  =============  =============  ==========
-power                       27.08 mW       20.7 mW        21.93 mW       21.7 mW
-clock tree power            10.33 mW       7.6 mW         8.53 mW
-register power              12.16 mW       8.6 mW         8.87 mW
-placed cells                60,269         44,700         43,213         48,000
-standard-cell area          941,641 um2    824,000 um2    820,951 um2    850,000 um2
-==========================  =============  =============  =============  ==========
+==========================  =============  =============  =============  =============  ==========
+figure                      release 1.0    predicted      r12            r17 (1.1)      target
+==========================  =============  =============  =============  =============  ==========
+power                       27.08 mW       20.7 mW        21.93 mW       20.61 mW       21.7 mW
+clock tree power            10.33 mW       7.6 mW         8.53 mW        7.21 mW
+register power              12.16 mW       8.6 mW         8.87 mW        8.87 mW
+placed cells                60,269         44,700         43,213         43,172         48,000
+standard-cell area          941,641 um2    824,000 um2    820,951 um2    808,582 um2    850,000 um2
+==========================  =============  =============  =============  =============  ==========
 
-The clock tree's leaves fell from 5.85 to 3.59 mW and its trunk from 3.41 to 2.81 mW, but its delay cells rose from
-0.70 to 2.02 mW. The tree builder balances each gated branch against the free registers with ``sg13g2_buf_16`` delay
-buffers, and the 51 new gates took their number from 24 to 80. The registers fell by 3.29 mW. The 81 spare flops,
-clocked every cycle, take 0.42 mW of what is left, where the prediction took 40 clusters. The tie cells fell to 697
-shared ones, the multipliers to 1,340 cells each, and the repair and fanout-tree buffers to 3,476.
+In r12 the clock tree's leaves fell from 5.85 to 3.59 mW and its trunk from 3.41 to 2.81 mW, but its delay cells rose
+from 0.70 to 2.02 mW: the tree builder balanced each gated branch against the free registers with ``sg13g2_buf_16``
+delay buffers, taking the tree's root cell for them, and the 51 new gates took their number from 24 to 80. With
+``sg13g2_buf_8`` as the root cell, r17's delay cells take 1.21 mW, its leaves 3.31 mW and its trunk 2.60 mW. The
+registers fell by 3.29 mW. The 81 spare flops, clocked every cycle, take 0.42 mW of what is left,
+where the prediction took 40 clusters. The tie cells fell to 697 shared ones, the multipliers to 1,340 cells each, and
+the repair and fanout-tree buffers to 3,478.
+
+The mean insertion delays stay within 25 ps of release 1.0's at both corners (integration notes). The tree stage aims
+at 1.0's tree-stage means; the root trim after the route repair then resizes, removes or adds buffers at each clock
+port, in rounds on the extracted design, and r17 ended with clk +10 ps at the slow corner and -3 ps at the fast one,
+aclk -10 and +16 ps.
 
 Verification
 ------------

@@ -178,3 +178,13 @@ cause and the fix for each.
      - 0
      - 808,576
      - 43,172
+   * - r17
+     - 396957c, fresh clone (release 1.1)
+     - GDS, views and sign-off: SIGNOFF PASS, own checks passed
+     - +0.063
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 808,582
+     - 43,172

@@ -8,36 +8,34 @@ residual profile, and raises margin alarms. It is one flat block, `mulgara`, har
 five single-port SRAMs, an AXI4-Lite register port at 60 MHz and full scan. It is handed to chip integration as a hard
 macro.
 
-![Routed layout, run r12 (release 1.1)](runs/r12_final.png)
+![Routed layout, run r17 (release 1.1)](runs/r17_final.png)
 
 ## Status
 
-The head is release 1.1, commit a43d775 (`git checkout a43d775`), which recovers power and area from release 1.0 at the
-same outline, pins, macro places and function. Its release run r12, one `make signoff THREADS=8` in a fresh clone of
-a43d775, passed every sign-off check on the design but failed `record`, because the recorded figures were still 1.0's.
-They were recorded again on the same database (commit 8a0eb26), and `signoff run` on r12's build with that record then
-gave **SIGNOFF PASS mulgara: 31 passed**, with the lock check applicable (`runs/r12_release.rst`). No fresh clone of a commit that holds the new record has run yet, so release
-1.1 is not signed off by one clean run. Two of its targets are missed (below). Release 1.0, commit 6a6f251 with run
-r09, stays signed off and buildable. Commits after a43d775 carry records, documents, the census scripts, the spare
-list, the trial checks, the floorplan check's utilization item and one comment in the route repair script; none changes
-what the flow builds.
+The head is release 1.1, commit 396957c (`git checkout 396957c`), which recovers power and area from release 1.0 at
+the same outline, pins, macro places and function. Its release run r17, one `make signoff THREADS=8` in a fresh clone
+of 396957c with the locked limits and testbench, gave **SIGNOFF PASS mulgara: 31 passed**, and every own check passed
+(`runs/r17_release.rst`). Every target of the specification is met. Release 1.0, commit 6a6f251 with run r09, stays
+signed off and buildable. Commits after 396957c carry records and documents only; none changes what the flow builds.
+The 1.1 figures below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the 1.0 fast
+insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release 1.1.
 
-| target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r12, a43d775 |
+| target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r17, 396957c |
 |---|---|---|---|
-| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.058 ns worst, both modes | +0.075 ns worst, both modes |
-| hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | +0.092 ns worst, both modes |
+| core clock at the slow corner, setup | 8.33 ns, slack >= 0 | +0.058 ns worst, both modes | +0.063 ns worst, both modes |
+| hold at the fast corner | slack >= 0 | +0.097 ns worst, both modes | +0.094 ns worst, both modes |
 | input sample to cancelled output | at most 4 cycles | 2 cycles | 2 cycles |
 | cycles a correlator pass | at most 272 | 257.05 (16,451 cycles for 64 passes) | 257.05 |
-| total power, typical corner, workload activity | 1.1: at most 21.7 mW | 27.08 mW | **21.93 mW, missed** |
-| placed cells | 1.1: at most 48,000 | 60,269 | 43,213 |
-| standard-cell area, spare cells included | 1.1: at most 850,000 um2 | 941,641 um2 | 820,951 um2 |
-| mean clock insertion, slow / fast | 1.1: within 25 ps of 1.0 | clk 2.626 / 1.091 ns, aclk 2.555 / 1.021 ns | **clk 2.682 / 1.096 ns, aclk 2.704 / 1.071 ns, missed** |
+| total power, typical corner, workload activity | 1.1: at most 21.7 mW | 27.08 mW | 20.61 mW |
+| placed cells | 1.1: at most 48,000 | 60,269 | 43,172 |
+| standard-cell area, spare cells included | 1.1: at most 850,000 um2 | 941,641 um2 | 808,582 um2 |
+| mean clock insertion, slow / fast | 1.1: within 25 ps of 1.0 | clk 2.626 / 1.116 ns, aclk 2.555 / 1.049 ns | clk 2.636 / 1.113 ns, aclk 2.545 / 1.065 ns |
 | lane count | 16 to 32 | 16 lanes | 16 lanes |
 | outline | 3:2, 46% starting utilization, frozen die | 1,856.16 x 1,236.06 um, aspect 1.502, 46.04% | the same die; 42.37% for 1.1's cells |
 | macro area | at least 338,000 um2 | 338,137 um2 | 338,137 um2 |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over |
 | static IR drop | 3% a rail | 0.09%, fed over the TopMetal1 pins | 0.07%, fed over the TopMetal1 pins |
-| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit | Metal1 at 24.1% of its limit |
+| grid current density | technology LEF DC limits | Metal1 at 31.9% of its limit | Metal1 at 26.5% of its limit |
 | DRC and LVS | clean | clean (main and extra KLayout rules) | clean (main and extra KLayout rules) |
 | bench on the RTL | bit-exact | 12 of 12 runs | 12 of 12 runs, locked testbench |
 | gate-level bench | bit-exact on both netlists | 24 of 24 runs | 24 of 24 runs |
@@ -47,26 +45,41 @@ what the flow builds.
 
 The power is sign-off's at the typical corner (1.20 V, 25 C), with the activity of the workload run (`test=workload`)
 simulated on the final netlist over 1.127 ms, and extracted parasitics, in both releases. Release 1.1 splits into the
-clock tree 8.53 mW, the registers 8.87 mW, the logic 2.40 mW and the SRAMs 2.13 mW, against 10.33, 12.16, 2.45 and
-2.13 mW in release 1.0. Glitch power is left out, because the activity comes from a simulation without cell delays.
+clock tree 7.21 mW, the registers 8.87 mW, the logic 2.40 mW and the SRAMs 2.13 mW, against 10.33, 12.16, 2.45
+and 2.13 mW in release 1.0. Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+The mean insertion delays are the clock report's (`make clock-report`) on the final database. The integration notes of
+1.0 gave 1.091 ns (`clk`) and 1.021 ns (`aclk`) at the fast corner; those were timed with 0.786 of the nominal wire
+capacitance instead of 0.88, a fault of the flow's extraction that release 1.1 fixes (`runs/r15_fresh_clone.rst`).
+Sign-off's own clock arrivals give the same differences between the releases within 3 ps.
 
 ## Release 1.1
 
-Version 1.1 is commit a43d775. It changes, for reasons from r09's reports and the census in the specification's
-section on power and area recovery:
+Version 1.1 is commit 396957c (`git checkout 396957c`); no tag is carried by a clone of the main branch. It changes,
+for reasons from r09's reports and the census in the specification's section on power and area recovery:
 
 - 51 bank clock gates under the 12 unit gates, one for every bank of 8 or more flops whose load enable is high in
   under half the workload's cycles (1,205 flops in 1.0);
 - synthesis that flattens modules under 800 gate equivalents, so the Booth multipliers' carry-save adders see their
   constant bits (each multiplier 1,340 cells instead of 3,361);
 - one tie cell for up to 8 pins within 60 um, and balanced fanout-8 trees on nets over 16 loads at placement;
-- a clock tree with `sg13g2_buf_4` leaves and without the tree builder's dummy loads, with `aclk` balanced against
-  `clk` by the spacing of their 1.0 insertion delays;
+- a clock tree with `sg13g2_buf_4` leaves, an `sg13g2_buf_8` root cell, which the tree builder also takes for the
+  delay buffers that balance the gated branches, and no dummy loads, with `aclk` balanced against `clk` by the spacing
+  of their 1.0 insertion delays;
 - an ECO reserve of 81 spare clusters, whose spare flops sit on the scan chains;
-- a route repair that leaves a crowded incremental global route to the detailed router.
+- a route repair that leaves a crowded incremental global route to the detailed router;
+- an extraction that gives each corner its own capacitance factor, checked against a nominal extraction;
+- a root trim stage after the route repair, which resizes, takes out or adds buffers at each clock port in up to three
+  rounds, each on the extraction of the round before, until each tree's mean insertion is within 10 ps of 1.0's, and
+  buffers any net that the repair's new wires pushed over a limit;
+- a route ECO stage after the trim, which sizes cells and adds hold buffers to 0.05 ns above zero and routes only what
+  changed.
 
-Its release run is r12 (`runs/r12_release.rst`, with the table of 1.0 against 1.1). The trial metal-only ECO on its
-database is in `runs/eco_trial.rst`.
+Its release run is r17 (`runs/r17_release.rst`, with the table of 1.0 against 1.1). The candidates before it are kept
+as records: r12 (commit a43d775, `runs/r12_release.rst`) missed the power and insertion targets; r15 (commit e67fa35,
+`runs/r15_fresh_clone.rst`) passed sign-off at 20.59 mW but missed the insertion band; r16 (commit b75c831,
+`runs/r16_trim_rounds.rst`) met the band but missed setup by 0.023 ns. Runs r13 and r14 led from r12 to r15. The trial
+metal-only ECO in `runs/eco_trial.rst` was made on r12's database.
 
 ## Release 1.0
 
@@ -92,11 +105,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks |
-| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs and the tap update testbench |
+| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench and the extraction factor test |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
 | `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
 | `make prove-mutants` | proves the three surviving mutants equivalent by k-induction |
 | `make test-tap-update` | the tap update's own testbench, whose weakest-tap choices catch the mutant that the locked testbench leaves (`make test-tap-update-mutant` runs it on that mutant and passes when it fails there) |
+| `make test-extraction` | extracts the final database twice in one session and checks each corner's capacitance against its factor, and that the check fails on files extracted as the flow did before release 1.1 |
 | `make booth-synthesis` | synthesizes the Booth multiplier alone with kept, hieropt and flat adders |
 | `make census` | the census of the final database by kind, the clock power by tree level, the repair buffers by cause and the clock-net fanout, from the database and sign-off's output (`make test-census` is its failing case) |
 | `make bank-census` | every register bank of 8 or more flops with its load enable and that enable's duty in the workload run |
@@ -125,34 +139,33 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- Release 1.1 misses its power target: 21.93 mW against 21.7 mW (r12). The tree builder balances the 63 gated branches
-  against the free registers with 80 `sg13g2_buf_16` delay buffers, which take 1.75 mW, where 1.0 had 24 of them.
-- Release 1.1 misses the band of 25 ps on the mean insertion delays: `clk` is 56 ps later than 1.0 at the slow corner
-  (5 ps at the fast one) and `aclk` 149 and 50 ps later. The tree stage aims through release 1.0's offset between
-  placement estimates and extracted wires, which the new tree does not share. A chip tree balanced to 1.0 must take
-  1.1's figures from the integration notes.
-- Release 1.1's fresh-clone run r12 failed only sign-off's record check, whose figures were then recorded again. No
-  fresh clone of a commit holding the new record has run.
+- Release 1.0's integration notes gave `clk` and `aclk` 25 and 28 ps too early at the fast corner (1.091 and
+  1.021 ns for 1.116 and 1.049 ns), since the flow's extraction scaled the fast corner's capacitance twice. A chip tree
+  balanced to those figures is that much off at the fast corner; release 1.1's notes give both releases' figures.
+- The root trim's lumped timing of an edit can be off by 5 to 60 ps where the router lays the long wire into the tree
+  again, so the trim needs its rounds (27 minutes in r16 and r17), and a fourth round would be needed if the third
+  missed. The trim's own band is 10 ps, inside the target's 25 ps.
 - The floorplan check's starting utilization now holds the frozen outline to the cells of RTL freeze (46.05%). Release
   1.1's own cells fill 42.37% of the same core.
-- The clk tree's skew is 492 ps at the slow corner and 221 ps at the fast one (clock report, r12), against 384 and
-  157 ps in release 1.0. The ten worst setup paths see between -102 and +183 ps of
-  it.
+- The clk tree's skew is 541 ps at the slow corner and 228 ps at the fast one (clock report, r17), against 384 and 156 ps in release 1.0, since the 51 bank
+  gates add gated branches that the tree builder balances coarsely. The worst setup paths see it as useful or as
+  harmful skew; both setup and hold are met at every corner.
 - Three mutants survive the locked testbench in release 1.1's draw. Two are known ones, proved equivalent by
   k-induction (`make prove-mutants`): lane group 0's `snap` without reset and the current-stream FIFO's slot-3
   compare. The third known one, `u_tapctl.run_keep` without reset, is no longer drawn, and its proof still passes on
-  the moved RTL. The new one is bit 11 of the
-  imaginary magnitude stuck at 1 in the tap update's `head_weight`, the weight by which the weakest tap is chosen.
-  The locked testbench passes with it, and it is not proved equivalent, so it stays listed.
-- The trial ECO's router also rewired nets whose pins did not change (mostly clock trunks), so a real metal-only change
-  touches more masks than the four nets it needs (`runs/eco_trial.rst`).
+  the moved RTL. The new one is bit 11 of the imaginary magnitude stuck at 1 in the tap update's `head_weight`, the
+  weight by which the weakest tap is chosen. The locked testbench passes with it and it is not proved equivalent, so it
+  stays listed; the tap update's own testbench (`make test-tap-update-mutant`) fails on it in 39 of 125 checks.
+- The trial metal-only ECO was made on r12's database, the first candidate of 1.1, and was not repeated on r17's. Its
+  router also rewired nets whose pins did not change (mostly clock trunks), so a real metal-only change touches more
+  masks than the four nets it needs (`runs/eco_trial.rst`).
 - Some of sign-off's RTL-to-netlist compare points rest on random cycles, not on proof.
 - The timing models are nominal and leave out the reset bound and the shift mode's reset bypass (integration notes).
 - The IR drop is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed points. The
   chip shares the 3% between its levels. DRC ran without the density rules.
 - The lane count is 16, so a run correlates every second block and the taps refresh every second block, as the
   requirements accept.
-- The block places 43,213 cells against the estimate of 33,000. The specification's section on power and area
+- The block places 43,172 cells against the estimate of 33,000. The specification's section on power and area
   recovery gives the census by kind.
 
 The block is one flat level, so timing across a hierarchy of hardened levels does not arise. The SRAM timing comes
