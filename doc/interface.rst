@@ -87,6 +87,10 @@ All registers are 32 bits wide, and the bits column gives each field's width. Bi
 writes. Every field is reset by ``rst_n`` to the value shown, except ``STATUS.CORE_RESET`` (below). W1C bits are
 cleared by writing 1. RAZ/WI addresses read as zero and ignore writes, with OKAY. No read has a side effect.
 
+The alarm interrupts by direction (``ALARM`` on a rise only, and bit 3 ``ALARM_FALL`` of ``IRQ_ENABLE`` and
+``IRQ_STATUS``) are release 1.2's. Release 1.1 sets ``ALARM`` on any change of either alarm and reads bit 3 of both
+words as zero.
+
 =======  ==============  =====  ===========  ======  =====  ============================================================
 offset   register        bits   field        access  reset  function
 =======  ==============  =====  ===========  ======  =====  ============================================================
@@ -104,9 +108,11 @@ offset   register        bits   field        access  reset  function
 0x020    IRQ_ENABLE      0      DONE         RW      0      let ``IRQ_STATUS.DONE`` raise ``irq``
 0x020                    1      ALARM        RW      0      let ``IRQ_STATUS.ALARM`` raise ``irq``
 0x020                    2      OVERRUN      RW      0      let ``IRQ_STATUS.OVERRUN`` raise ``irq``
+0x020                    3      ALARM_FALL   RW      0      let ``IRQ_STATUS.ALARM_FALL`` raise ``irq``
 0x024    IRQ_STATUS      0      DONE         W1C     0      set by profile done
-0x024                    1      ALARM        W1C     0      set by a change of either alarm
+0x024                    1      ALARM        W1C     0      set when either alarm rises (0 to 1) at the end of a run
 0x024                    2      OVERRUN      W1C     0      set by an overrun
+0x024                    3      ALARM_FALL   W1C     0      set when either alarm falls (1 to 0) at the end of a run
 0x028    STATUS          0      ALARM_RAW    RO      0      state of ``alarm_raw``
 0x028                    1      ALARM_RES    RO      0      state of ``alarm_residual``
 0x028                    2      BUSY         RO      0      a run is busy
@@ -167,10 +173,13 @@ ALARM_RES       0x00000060  captured at the next run's start              never
 POWER_FLOOR     0x00000001  captured at the next run's start              never
 IRQ_ENABLE      0x00000000  ``irq`` follows one ``clk`` cycle later       never
 IRQ_STATUS      0x00000000  A 1 clears its bit if the strobe of byte 0    Every profile done sets ``DONE``, also in a
-                            is set. ``irq`` follows one ``clk`` cycle     held run. A change of either alarm when a run
-                            later.                                        is done sets ``ALARM``. An overrun sets
-                                                                          ``OVERRUN``. An event in the cycle of a clear
-                                                                          wins.
+                            is set. ``irq`` follows one ``clk`` cycle     held run. When a run is done, a rise of
+                            later.                                        either alarm sets ``ALARM`` and a fall of
+                                                                          either sets ``ALARM_FALL``, so one alarm
+                                                                          rising and the other falling sets both. A run
+                                                                          below the power floor changes no alarm and
+                                                                          sets neither. An overrun sets ``OVERRUN``. An
+                                                                          event in the cycle of a clear wins.
 STATUS          0x00000100  A 1 in bit 8 clears ``CORE_RESET`` if the     ``BUSY`` rises and ``HOLD_ACTIVE`` takes
                             strobe of byte 1 is set and the core is out   ``CTRL.HOLD`` when a run starts. ``BUSY``
                             of reset. The other bits ignore writes.       falls, and the alarms may change, when the run
@@ -247,8 +256,12 @@ reading the taps                          ``TAP_DELAY`` and ``TAP_COEF`` show th
 two strobes within 24 cycles (overrun)    The later sample is cancelled with the last complete estimate, its write to
                                           ``u_canc_hist`` takes the SRAM port, the MAC run in progress is abandoned
                                           and started again for the later sample, and ``IRQ_STATUS.OVERRUN`` is set.
-W1C write to ``IRQ_STATUS`` in the cycle  The event wins and the bit stays set.
+W1C write to ``IRQ_STATUS`` in the cycle  The event wins and the bit stays set. This holds for each of bits 0 to 3.
 an event sets the same bit
+W1C write of ``ALARM_FALL`` without the   The bit stays set, as for bits 0 to 2. Only byte 0's strobe clears it.
+strobe of byte 0
+run in which one alarm rises and the      ``ALARM`` and ``ALARM_FALL`` are both set in the same cycle.
+other falls
 write and read waiting together           The write is taken first.
 ========================================  ============================================================================
 
@@ -264,7 +277,9 @@ case                                      outcome
 ========================================  ============================================================================
 ``rst_n`` asserted, slave idle            The slave keeps ``awready``, ``wready`` and ``arready`` low from the first
                                           ``aclk`` edge that sees the core's internal reset until the first that sees
-                                          it released. ``STATUS.CORE_RESET`` is set.
+                                          it released. ``STATUS.CORE_RESET`` is set. ``IRQ_STATUS`` and
+                                          ``IRQ_ENABLE`` read 0 in every bit, ``ALARM_FALL`` included, and ``irq``
+                                          is low.
 ``rst_n`` asserted while a request is     A request whose acknowledge the slave has not yet seen is answered with
 in the register file                      SLVERR, with read data zero. A write among them may or may not have been
                                           performed, and the core reset clears its effect either way.
@@ -274,7 +289,8 @@ for a profile SRAM                        the core's reset releases.
                                           presents in the first ``aclk`` cycle after the pin rises is held off by the
                                           ready signals until the core's reset has released, and is then served.
 ``aresetn`` asserted, core running        The slave drops every valid and ready output and forgets its transfer. The
-                                          core runs on with its registers. A write that the register file had
+                                          core runs on with its registers, ``IRQ_STATUS.ALARM_FALL`` and
+                                          ``IRQ_ENABLE.ALARM_FALL`` included. A write that the register file had
                                           already performed stays applied. A request that it had not yet taken is
                                           withdrawn and never performed.
 ``aresetn`` asserted while a read waits   The register file finishes or abandons the access, lowers its acknowledge

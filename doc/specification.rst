@@ -264,8 +264,11 @@ acknowledge's data and response are held in ``clk`` registers while it is up. Be
 and are timed together, the handshake needs no synchronizer, and neither side depends on the phase of ``clk`` within
 ``aclk``.
 
-``irq`` is the OR of the bits that are set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered. Profile done sets
-``DONE``, a change of either alarm sets ``ALARM``, and an overrun sets ``OVERRUN``.
+``irq`` is the OR of the bits that are set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, bits 0 to 3, registered.
+Profile done sets ``DONE`` and an overrun sets ``OVERRUN``. When a run is done, a rise of either alarm (0 to 1) sets
+``ALARM`` and a fall of either (1 to 0) sets ``ALARM_FALL``, so a run in which one alarm rises and the other falls sets
+both. A run below the power floor changes no alarm and sets neither. Release 1.1 set ``ALARM`` on any change and had
+no ``ALARM_FALL``.
 
 Resets
 ------
@@ -555,6 +558,39 @@ The mean insertion delays stay within 25 ps of release 1.0's at both corners (in
 at 1.0's tree-stage means; the root trim after the route repair then resizes, removes or adds buffers at each clock
 port, in rounds on the extracted design, and r17 ended with clk +10 ps at the slow corner and -3 ps at the fast one,
 aclk -10 and +16 ps.
+
+Alarm interrupts by direction
+-----------------------------
+
+Release 1.2 sets ``IRQ_STATUS.ALARM`` only when an alarm rises and adds ``IRQ_STATUS.ALARM_FALL`` and
+``IRQ_ENABLE.ALARM_FALL`` (bit 3 of both words) for a fall, as the interface document gives them. Everything else is
+release 1.1's, bit for bit. The chip keeps 1.1's base masks, so the change is made in the metal and via layers alone,
+with the spare cells that 1.1 placed, on a copy of 1.1's final database.
+
+The RTL change is the patch ``eco/alarm_direction.patch``, which ``make eco-source`` applies to a copy of the RTL,
+model, testbench and cases in ``build/eco/src/``. In tap control the alarm change register takes the rise of either
+alarm, and one new register holds the fall. The register file gains bit 3 of the status and of the enable, bit 3 of
+the read data of words 0x020 and 0x024, and a fourth term in ``irq``'s next state.
+
+The gates map onto spare cells as follows. Three spare flops hold the new registers. Each keeps its clock leaf, its
+scan enable and its place on its chain, and takes the core reset from a spare buffer on a nearby leaf of the reset
+tree, since every leaf already drives the kit's limit of 8 pins.
+
+====================  =====================  ==========================================================================
+register              spare flop             next state
+====================  =====================  ==========================================================================
+fall event            ``spare_69_flop``      run done with enough power and either alarm falling, from each alarm's next
+                                             value, its change and its flop's load value
+``IRQ_STATUS[3]``     ``spare_68_flop``      set by the fall event, cleared by a W1C of bit 3 with byte 0's strobe
+``IRQ_ENABLE[3]``     ``spare_55_flop``      bit 3 of the write data when ``IRQ_ENABLE`` is written with byte 0's strobe
+====================  =====================  ==========================================================================
+
+The existing change gate of ``alarm_changed`` keeps its run-done input and takes "no rise" for each alarm in place of
+"no change". Bit 3 of the read data enters after the read multiplexer, where a profile answer already forces the
+other input low, through one spare multiplexer, and is decoded from the same address nets as bits 0 to 2 of words
+0x020 and 0x024. The status clear select comes late from the address decoder, so it drives a single multiplexer in
+front of the status flop. The flow is described in the integration notes, and the run that made the change in the
+run records.
 
 Verification
 ------------
