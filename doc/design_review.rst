@@ -220,3 +220,55 @@ the released project, against the kit's limits, the chip's clock tree and the sc
      - low
      - The breakdown is restated by kind from r09's database, and each lever's expected gain is set against it.
      - the census by kind (``make census``) on r09's, r12's, r15's and r17's databases, in ``runs/census/``
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, alarm interrupts by direction as a metal-only change on release 1.1, was reviewed in the
+same way, on the requirements, the plan and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The routing of 1.1's trial ECO deletes every wire of each touched net and runs a full detailed route on
+       Metal2 to Metal5. For four changed nets it changed the wires of 178 nets, 135 of them clock nets, and a
+       changed net with Metal4 or Metal5 wires loses them when laid again on Metal2 and Metal3.
+     - high
+     - The ECO stage holds every other net as a special net with its own shapes while the changed nets are routed
+       on Metal2 and Metal3, and gives each held net its wire back afterwards. It refuses a changed net with wires on
+       Via3 or above. A held signal net that crosses a new pin on Metal1 or Metal2 is routed again and listed; a
+       clock net never is.
+     - sign-off's ``frozen`` check of the ECO configuration (layer items and ``nets_rerouted``) and the stage's list
+       of routed nets (``runs/r19_eco_trial.rst``)
+   * - E2
+     - The read-data term of bit 3 sits on 1.1's worst path class (``access_address`` to ``acknowledge_data``), and
+       a metal-only change cannot size a cell.
+     - high
+     - The term enters after the read multiplexer through one spare multiplexer, where bit 3's path had 1.10 ns of
+       slack in the rebuilt base, decoded from the same address nets as bits 0 to 2. The late status clear select
+       drives a single multiplexer before its flop.
+     - the stage's slack at each new endpoint at both corners, then sign-off's slack check (``runs/r19_eco_trial.rst``)
+   * - E3
+     - A base rebuilt from history has nothing tying it to release 1.1's masks, so ``frozen`` would pass against a
+       base that differs after a tool change.
+     - medium
+     - 1.1's RTL, testbench, cases and scripts stay in place, the 1.2 change is the patch in ``eco/``, and the ECO
+       stage compares the base with a committed digest of every instance's master, place and orientation, fill
+       included, before it edits anything. The rebuild here did differ from r17 from the detailed route on, so the
+       committed digest is that of the rebuild r18, and the ECO is not released as a change to r17's masks.
+     - ``make test-base-digest`` (a moved instance stops the stage, naming it) and ``runs/r18_base_rebuild.rst``
+   * - E4
+     - The top-level testbench cannot place a W1C write in the cycle of an event, so "an event in the cycle of a
+       clear wins" is untested for bits 0 to 3.
+     - medium
+     - A cycle-driven testbench of the register file alone aligns each event with the clear's cycle and checks that
+       the bit stays set, for bits 0 to 3.
+     - ``make test-registers`` (60 checks) and ``make test-registers-clear-wins`` (8 of 60 fail where the clear
+       wins), in CI and the own checks

@@ -178,6 +178,21 @@ The spare clock buffer can take a new clock branch off the leaf that feeds its c
 makes one such change on a copy of the final database, a spare NAND2 from two register outputs into a spare flop's D,
 and then checks that no cell moved or changed, that every chain still flushes and that the layout passes DRC.
 
+Release 1.2, alarm interrupts by direction
+------------------------------------------
+
+Release 1.2 changes the alarm interrupts (the interface document's ``IRQ_STATUS`` and ``IRQ_ENABLE``) as a change in
+the metal and via layers alone, on the spare cells above. ``make alarm-eco`` makes it on a copy of release 1.1's final
+database in ``build/eco/mulgara/``, after checking that database against the committed digest
+``eco/base_1_1.digest``, and ``make signoff-eco-run`` signs it off with ``signoff/mulgara_eco.toml``. For such a change
+you would take again the netlist, the SPEF, the Liberty models at both corners and the GDS, and the masks of Metal1 to
+Metal3 and Via1 to Via2. The LEF, the pin order and every mask from Via3 up, the base layers included, stay as 1.1's.
+
+The change is not released. Its base has to be the database whose masks you already hold, r17, and the rebuild of
+1.1 on the machines available now gives another database from the detailed route on (``runs/r18_base_rebuild.rst``).
+The trial on that rebuild (``runs/r19_eco_trial.rst``) kept every cell, its place and the layers from Via3 up, and met
+timing, but its new wiring was not yet clean. Keep using release 1.1's views.
+
 Hand-off views
 --------------
 

@@ -188,3 +188,25 @@ cause and the fix for each.
      - 0
      - 808,582
      - 43,172
+   * - r18
+     - afd7c7d, release 1.1 rebuilt on the AMD EPYC kind
+     - GDS, views and sign-off of 1.1's configuration: SIGNOFF PASS (31 passed); differs from r17 from the detailed
+       route on (``r18_base_rebuild.rst``)
+     - +0.035
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 808,590
+     - 43,173
+   * - r19
+     - release 1.2 ECO trial on r18
+     - ECO stage, GDS, views and sign-off of the ECO configuration: SIGNOFF FAIL (routing, drc, lvs, parasitics,
+       record); frozen, equiv and slack passed (``r19_eco_trial.rst``)
+     - +0.035
+     - 0
+     - +0.020
+     - 0
+     - 18
+     - 808,595
+     - 43,173

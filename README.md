@@ -15,10 +15,22 @@ macro.
 The head is release 1.1, commit 396957c (`git checkout 396957c`), which recovers power and area from release 1.0 at
 the same outline, pins, macro places and function. Its release run r17, one `make signoff THREADS=8` in a fresh clone
 of 396957c with the locked limits and testbench, gave **SIGNOFF PASS mulgara: 31 passed**, and every own check passed
-(`runs/r17_release.rst`). Every target of the specification is met. Release 1.0, commit 6a6f251 with run r09, stays
-signed off and buildable. Commits after 396957c carry records and documents only; none changes what the flow builds.
-The 1.1 figures below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the 1.0 fast
-insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release 1.1.
+(`runs/r17_release.rst`). Release 1.0, commit 6a6f251 with run r09, stays signed off and buildable. The 1.1 figures
+below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the 1.0 fast insertion delays,
+which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release 1.1.
+
+Release 1.2, the alarm interrupts by direction as a metal-only ECO on release 1.1, is **not released**. Its patch, ECO
+stage, configuration and tests are at the head, and its trial r19 failed sign-off on the wiring of the change
+(`runs/r19_eco_trial.rst`). Its base is also not r17's: release 1.1 rebuilt by `make` on the machines available now
+(AMD EPYC, 15 cores) is r18, which signs off with 1.1's configuration (**SIGNOFF PASS mulgara: 31 passed**) but differs
+from r17 from the detailed route on, for a cause that the flow does not control (`runs/r18_base_rebuild.rst`). The
+head's flow still builds release 1.1's design; the commits after 396957c add the 1.2 machinery, records and documents,
+and change nothing that the 1.1 stages build.
+
+Which machines rebuild r17: the one that made r16 and r17, and no machine available now. Every machine of the AMD EPYC
+kind tried gives r18 exactly, whatever its CPU set, checkout path and load. The figures of r18 that differ from r17 are
+the machine's: setup +0.035 ns against +0.063 ns, hold +0.096 ns against +0.094 ns, 20.609 mW against 20.608 mW,
+43,173 cells against 43,172, and aclk's mean insertion -12 / +18 ps from 1.0's against -10 / +16 ps.
 
 | target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r17, 396957c |
 |---|---|---|---|
@@ -52,6 +64,36 @@ The mean insertion delays are the clock report's (`make clock-report`) on the fi
 1.0 gave 1.091 ns (`clk`) and 1.021 ns (`aclk`) at the fast corner; those were timed with 0.786 of the nominal wire
 capacitance instead of 0.88, a fault of the flow's extraction that release 1.1 fixes (`runs/r15_fresh_clone.rst`).
 Sign-off's own clock arrivals give the same differences between the releases within 3 ps.
+
+## Release 1.2 (not released)
+
+The change sets `IRQ_STATUS.ALARM` on a rise of either alarm only, and adds `IRQ_STATUS.ALARM_FALL` and
+`IRQ_ENABLE.ALARM_FALL` (bit 3) for a fall, in the metal and via layers alone (`doc/interface.rst`, the specification's
+section on alarm interrupts by direction). Release 1.1's RTL, model, testbench, cases and flow stay in place, so that
+`make` still builds 1.1. The RTL, model, testbench and case change is `eco/alarm_direction.patch`, which
+`make eco-source` applies to a copy in `build/eco/src/`. `make alarm-eco` checks the built 1.1 database against
+`eco/base_1_1.digest`, connects the spare cells and routes the changed nets on Metal2 and Metal3 with every other net
+held. `signoff/mulgara_eco.toml` signs it off with the same locked limits, a `[frozen]` table on the 1.1 database and
+the patched design.
+
+| target (release 1.2) | limit | trial r19 on r18 (head) |
+|---|---|---|
+| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: routing, drc, lvs, parasitics, record; the other 27 checks passed |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
+| Via3 and above, clock nets | unchanged, none rerouted | unchanged (`frozen` passed), no clock net rerouted |
+| nets rerouted | listed | 65: 68 changed nets less the tie nets left without load, and 3 held nets |
+| equivalence with the patched RTL | proved | proved |
+| setup, slow, both modes | slack >= 0 (1.1: +0.063 ns) | +0.035 ns |
+| hold, fast, both modes | slack >= 0 (1.1: +0.094 ns) | +0.020 ns |
+| power, typical corner | at most 21.7 mW | 20.609 mW |
+| mean insertion against 1.0 | within 25 ps | clk +10 / -3 ps, aclk -9 / +19 ps |
+| mutants on the patched RTL | 26 of 30, 14 of 20 | passed, with survivors 16 and 90 only |
+| clear against event, bits 0 to 3 | the event wins | `make test-registers`: 60 of 60 checks |
+
+The figures come from r19 on this head's machinery. The digest, `make test-base-digest` (a moved instance stops the
+stage) and the register file testbench with its failing case (`make test-registers-clear-wins`) run in the own checks,
+and the register file testbench and the lock, design, bench, coverage and mutant checks of both configurations run in
+CI.
 
 ## Release 1.1
 
@@ -99,12 +141,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off on that database, the floorplan check with its failing case and the tap update testbench with its mutant |
+| `make ci` | the test command of CI: signoff's lock, design, bench, coverage and mutant checks of both configurations, the flow through global placement, the early sign-off on that database, the floorplan check with its failing case, the tap update testbench with its mutant and the register file testbench with its failing case |
 | `make bench` | the twelve testbench runs at the default 16 lanes; `make bench-lanes32` at 32 lanes |
 | `make cases` | regenerates the testbench cases in `tests/cases/` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks, then the release 1.2 ECO, its sign-off and its own checks |
 | `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench and the extraction factor test |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
 | `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
@@ -116,6 +158,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bank-census` | every register bank of 8 or more flops with its load enable and that enable's duty in the workload run |
 | `make check-spares` | checks that every spare cell is placed, tied, open and stitched (`make test-check-spares` is its failing case) |
 | `make spare-list` | writes every spare cell with its cluster and place |
+| `make eco-source` | copies the RTL, model, testbench and cases to `build/eco/src/` and applies the release 1.2 patch |
+| `make alarm-eco` | the release 1.2 metal-only ECO on a copy of the final database, after the digest check |
+| `make signoff-eco-run` | the ECO's GDS and views, the patched RTL's synthesis, and `signoff run signoff/mulgara_eco.toml` |
+| `make test-registers` | the register file's own testbench on the 1.2 RTL (`make test-registers-clear-wins` is its failing case) |
+| `make test-base-digest` | moves one instance of the base and passes when the digest check stops on it |
 | `make eco-trial` | a trial metal-only ECO on a copy of the final database, with the cell comparison, scan flush and DRC on it |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Set `THREADS` to pin the
@@ -139,6 +186,16 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
+- Release 1.2 is not released. Its trial r19 leaves 16 opens, 17 Metal2 spacing faults and one Metal3 short in the new
+  wiring: nets that kept their wires did not get their new branches joined, and the held nets' patch rectangles were
+  not held, so the router did not see them. One spacing marker, `u_tapctl/raw_alarm_next` against `u_tapctl/_0545_`,
+  which has Metal4 wires and stays held, is not removed by either fix (`runs/r19_eco_trial.rst`).
+- No machine available now rebuilds r17, and r17's database was not kept, so the committed digest is r18's. A
+  metal-only change on r18 does not fit the masks of release 1.1 that the chip holds. The tool builds used for r16
+  and r17 were not recorded, so the cause could not be pinned down (`runs/r18_base_rebuild.rst`).
+- The ECO configuration's record check needs a row in `runs/signoff.csv`, which only a passing run with `--record`
+  should write. No fresh-clone `make signoff` of the head was run, since its ECO part is known to fail.
+
 - Release 1.0's integration notes gave `clk` and `aclk` 25 and 28 ps too early at the fast corner (1.091 and
   1.021 ns for 1.116 and 1.049 ns), since the flow's extraction scaled the fast corner's capacitance twice. A chip tree
   balanced to those figures is that much off at the fast corner; release 1.1's notes give both releases' figures.
@@ -155,10 +212,11 @@ The open sign-off items stand in `signoff/pending`, each with its figure, and `r
   compare. The third known one, `u_tapctl.run_keep` without reset, is no longer drawn, and its proof still passes on
   the moved RTL. The new one is bit 11 of the imaginary magnitude stuck at 1 in the tap update's `head_weight`, the
   weight by which the weakest tap is chosen. The locked testbench passes with it and it is not proved equivalent, so it
-  stays listed; the tap update's own testbench (`make test-tap-update-mutant`) fails on it in 39 of 125 checks.
-- The trial metal-only ECO was made on r12's database, the first candidate of 1.1, and was not repeated on r17's. Its
-  router also rewired nets whose pins did not change (mostly clock trunks), so a real metal-only change touches more
-  masks than the four nets it needs (`runs/eco_trial.rst`).
+  stays listed; the tap update's own testbench (`make test-tap-update-mutant`) fails on it in 39 of 125 checks. The release 1.2
+  testbench in the patch catches it too, and the draw on the patched RTL leaves only the two proved ones.
+- The first trial metal-only ECO was made on r12's database, and its router rewired nets whose pins did not change
+  (mostly clock trunks, `runs/eco_trial.rst`). Release 1.2's stage holds every other net instead, and its trial r19
+  rerouted 65 nets, none of them a clock net.
 - Some of sign-off's RTL-to-netlist compare points rest on random cycles, not on proof.
 - The timing models are nominal and leave out the reset bound and the shift mode's reset bypass (integration notes).
 - The IR drop is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed points. The
