@@ -5,7 +5,7 @@
 ECO_OUT = build/eco/mulgara
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_REPORTS = $(ECO_OUT)/reports
-ECO_BASE_DIGEST ?= eco/base_1_1.digest
+export ECO_BASE_DIGEST ?= eco/base_1_1.digest
 # Attempts at routing, each taking in the held nets that blocked the last one
 export ALARM_ECO_ROUTE_ROUNDS = 3
 ALARM_ECO_DB = $(ECO_OUT)/6_final.odb

@@ -70,6 +70,11 @@ The stage's own slack at the new endpoints, with its extraction, at the slow cor
 ``spare_68_flop/D`` +2.55 / +0.23 ns, ``spare_69_flop/D`` +2.23 / +0.50 ns, ``spare_55_flop/D`` +2.36 / +0.02 ns,
 ``alarm_changed`` +2.84 / +0.40 ns, ``irq`` +5.54 / +0.30 ns, ``acknowledge_data[3]`` +0.51 / +0.21 ns.
 
+The own checks run on the trial so far: the scan flush of every chain on the ECO's netlist, with the three used
+spare flops on their chains, passed (``scan shift: all 8 chains pass``, 885 or 886 cycles a chain), and the spare list
+of the ECO's database counts 34 of the 729 spare cells as used (``make eco-spare-list``). The views check, the model
+correlation and the clock report were not run on the trial's views.
+
 What failed, and why
 --------------------
 
