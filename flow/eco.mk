@@ -47,7 +47,7 @@ $(ALARM_ECO_DB): $(ECO_OUT)/alarm_eco.stamp
 	@set -o pipefail; for attempt in $$(seq 1 $(ALARM_ECO_ROUTE_ROUNDS)); do \
 	    echo "=== alarm eco: attempt $$attempt"; \
 	    rm -f $@.tmp; \
-	    PREVIOUS_DB=$(ECO_OUT)/base.odb STAGE_DB=$@.tmp REPORTS_DIR=$(ECO_REPORTS) \
+	    PREVIOUS_DB=$(ECO_OUT)/base.odb BASE_DEF=$(ECO_OUT)/base.def STAGE_DB=$@.tmp REPORTS_DIR=$(ECO_REPORTS) \
 	        ALARM_ECO_BLOCKING=$(ECO_REPORTS)/alarm_eco_blocking.txt FINAL_DEF=$(ALARM_ECO_DEF) \
 	        FINAL_NETLIST=$(ALARM_ECO_NETLIST) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/alarm_eco.tcl 2>&1 \
 	        | tee $(ECO_LOGS)/alarm_eco_$$attempt.log && break; \

@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 # Check the base against release 1.1
 base_digest_check $block $::env(ECO_BASE_DIGEST) "alarm eco"
 
+# Note the router's patches on the base's wires, to hold them with the rest of each net
+write_def $::env(BASE_DEF)
+puts "alarm eco: [read_def_patches $::env(BASE_DEF)] patches read from the base's DEF"
+
 # Cut a pin from its net and connect it to another
 # A spare input may only leave its tie net, and a base pin only the net named for it.
 proc move_pin {inst_name pin_name net} {
@@ -33,7 +37,6 @@ proc move_pin {inst_name pin_name net} {
     $inst setDoNotTouch [string match spare_* $inst_name]
     dict set ::changed_nets [$old getName] 1
     dict set ::changed_nets [$net getName] 1
-    dict set ::cut_nets [$old getName] 1
     puts "alarm eco: $inst_name/$pin_name moved from [$old getName] to [$net getName]"
 }
 
@@ -68,7 +71,6 @@ proc new_net {name driver} {
     $iterm connect $net
     $inst setDoNotTouch 1
     dict set ::changed_nets $name 1
-    dict set ::cut_nets $name 1
     puts "alarm eco: net $name made at $driver"
     return $net
 }
@@ -83,7 +85,6 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     }
 }
 set changed_nets {}
-set cut_nets {}
 
 # Find the base nets
 set raw_next [pin_net u_tapctl/_1039_/A]
@@ -226,8 +227,12 @@ proc marker_nets {drc_report} {
     foreach line [split [read $channel] "\n"] {
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
         foreach source [regexp -all -inline {net:\S+} $sources] {
-            set name [string map {"\\/" "/"} [string range $source 4 end]]
+            set name [string range $source 4 end]
             set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                set name [string map {"\\/" "/"} $name]
+                set net [$::block findNet $name]
+            }
             if {$net eq "NULL"} {
                 error "alarm eco: the marker source $source names no net"
             }
@@ -264,22 +269,14 @@ foreach name $rerouted {
     }
 }
 
-# Note the wires of the nets that keep them
-set kept_shapes {}
-foreach name [dict keys $changed_nets] {
-    if {![dict exists $cut_nets $name]} {
-        dict set kept_shapes $name [wire_shapes [$block findNet $name]]
-    }
-}
-
 # Route the changed nets with every other net held
-# A net that only gains loads keeps its wires, and the router adds the branches, since laying it again can leave it
-# too close to a held wire at a pin that it reached before. A net that loses a pin is laid again, and so is a new one.
+# Every changed net is laid again whole. A net that only gains loads could keep its wires, but in the trial r19 the
+# router left 16 such nets open between their old wires and the new branches.
 set drc_report $::env(REPORTS_DIR)/alarm_eco_drc.rpt
 foreach name [concat [dict keys $changed_nets] $rerouted] {
     check_low_layers $name
 }
-foreach name [concat [dict keys $cut_nets] $rerouted] {
+foreach name [concat [dict keys $changed_nets] $rerouted] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -347,38 +344,9 @@ if {[llength $blocking]} {
 puts "alarm eco: [llength $rerouted] unchanged nets routed again: [join $rerouted {, }]"
 
 # Check the routing
-# No diode may be added, so an antenna violation stops the stage. A marker between a held wire and wires of a changed
-# net that the router left where they were in release 1.1 flags geometry that release 1.1 already had, so it is
-# listed and left to sign-off's DRC, which judges the layout itself. Any other marker stops the stage.
+# No diode may be added, so an antenna violation stops the stage, as does any marker.
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/alarm_eco_antennas.rpt]
 set problems [route_problems "alarm eco" $drc_report $antennas]
-set channel [open $drc_report]
-set text [read $channel]
-close $channel
-foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    set box [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
-    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string map {"\\/" "/"} [string range $source 4 end]}]
-    set unchanged 1
-    foreach name $names {
-        if {[dict exists $changed_nets $name] && ![dict exists $kept_shapes $name]} {
-            set unchanged 0
-        }
-        if {![dict exists $kept_shapes $name]} continue
-        foreach shape [wire_shapes [$block findNet $name]] {
-            lassign $shape shape_layer sx0 sy0 sx1 sy1
-            if {$shape_layer ne $layer || $sx0 > [lindex $box 2] || $sx1 < [lindex $box 0] || $sy0 > [lindex $box 3]
-                    || $sy1 < [lindex $box 1]} continue
-            if {$shape ni [dict get $kept_shapes $name]} {
-                set unchanged 0
-            }
-        }
-    }
-    if {$unchanged && [llength [lmap name $names {expr {[dict exists $kept_shapes $name] ? $name : [continue]}}]]} {
-        puts "alarm eco: $type between [join $names { and }] at ($x0, $y0) on $layer lies on wires of release 1.1"
-        incr problems -1
-    }
-}
 foreach name [lsort [concat [dict keys $changed_nets] $rerouted]] {
     set net [$block findNet $name]
     set layers [lsort [wire_layers $net]]
