@@ -79,8 +79,8 @@ eco-own-checks: $(ALARM_ECO_NETLIST) $(ECO_VIEWS_DIR)/mulgara.pins
 	$(MAKE) --no-print-directory -k VIEWS_DIR=$(ECO_VIEWS_DIR) check-views test-check-views || status=1; \
 	$(MAKE) --no-print-directory -k CORRELATION_VIEWS=$(ECO_VIEWS_DIR) CORRELATION_DB=$(ALARM_ECO_DB) \
 	    CORRELATION_OUT=build/eco/correlation model-correlation || status=1; \
-	$(MAKE) --no-print-directory -k eco-spare-list test-base-digest test-registers test-registers-clear-wins \
-	    || status=1; \
+	$(MAKE) --no-print-directory -k eco-spare-list eco-image check-eco-views test-check-eco-views test-base-digest \
+	    test-registers test-registers-clear-wins || status=1; \
 	exit $$status
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \

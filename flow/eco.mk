@@ -43,7 +43,7 @@ $(ALARM_ECO_DB): $(ECO_OUT)/alarm_eco.stamp
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	@echo "=== alarm eco: $(notdir $@)"
 	cp $(FINAL_DB) $(ECO_OUT)/base.odb
-	rm -f $(ECO_REPORTS)/alarm_eco_blocking.txt
+	rm -f $(ECO_REPORTS)/alarm_eco_blocking.txt $(ECO_LOGS)/alarm_eco_*.log
 	@set -o pipefail; for attempt in $$(seq 1 $(ALARM_ECO_ROUTE_ROUNDS)); do \
 	    echo "=== alarm eco: attempt $$attempt"; \
 	    rm -f $@.tmp; \
@@ -77,6 +77,14 @@ $(ALARM_ECO_GDS): $(ALARM_ECO_DB) $(ECO_OUT)/klayout.lyt
 
 eco-gds: $(ALARM_ECO_GDS)
 
+# Picture of the change: the nets that the last attempt routed, over the final layout
+ECO_IMAGE = $(ECO_OUT)/alarm_eco.png
+
+.PHONY: eco-image
+eco-image: $(ALARM_ECO_DB)
+	ECO_DEF=$(ALARM_ECO_DEF) ECO_LOG=$$(ls $(ECO_LOGS)/alarm_eco_[0-9]*.log | sort -V | tail -1) ECO_IMAGE=$(ECO_IMAGE) \
+	    klayout -zz -r $(FLOW_SCRIPTS)/eco_image.py
+
 # Hand-off views of the change, each corner's timing model in a session of its own
 $(ECO_VIEWS_DIR)/mulgara.pins: $(ALARM_ECO_GDS)
 	@mkdir -p $(ECO_VIEWS_DIR) $(ECO_LOGS)
@@ -97,6 +105,16 @@ $(ECO_VIEWS_DIR)/mulgara.pins: $(ALARM_ECO_GDS)
 	    REPORTS_DIR=$(ECO_REPORTS) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/views.tcl 2>&1 | tee $(ECO_LOGS)/7_views.log
 
 eco-views: $(ECO_VIEWS_DIR)/mulgara.pins
+
+# The change keeps release 1.1's abstract and pin order
+BASE_VIEWS_DIR = build/views
+
+.PHONY: check-eco-views test-check-eco-views
+check-eco-views: $(ECO_VIEWS_DIR)/mulgara.pins $(BASE_VIEWS_DIR)/mulgara.pins
+	bash scripts/check_eco_views.sh $(BASE_VIEWS_DIR) $(ECO_VIEWS_DIR)
+
+test-check-eco-views: $(ECO_VIEWS_DIR)/mulgara.pins $(BASE_VIEWS_DIR)/mulgara.pins
+	bash tests/eco/changed_views.sh $(BASE_VIEWS_DIR) $(ECO_VIEWS_DIR) build/eco-changed-views
 
 # Synthesis of the patched RTL, for the equivalence check
 # The flow's own synthesis stage runs in a make of its own, on the patched design description.

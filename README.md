@@ -163,6 +163,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff-eco-run` | the ECO's GDS and views, the patched RTL's synthesis, and `signoff run signoff/mulgara_eco.toml` |
 | `make test-registers` | the register file's own testbench on the 1.2 RTL (`make test-registers-clear-wins` is its failing case) |
 | `make test-base-digest` | moves one instance of the base and passes when the digest check stops on it |
+| `make check-eco-views` | checks that the ECO's LEF and pin order file equal release 1.1's (`make test-check-eco-views` is its failing case) |
+| `make eco-image` | draws the nets that the ECO stage routed over the final layout |
 | `make eco-trial` | a trial metal-only ECO on a copy of the final database, with the cell comparison, scan flush and DRC on it |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Set `THREADS` to pin the
