@@ -77,6 +77,13 @@ $(ALARM_ECO_GDS): $(ALARM_ECO_DB) $(ECO_OUT)/klayout.lyt
 
 eco-gds: $(ALARM_ECO_GDS)
 
+# Layers that the change alters, from the base's GDS and the change's, in about 20 minutes
+ECO_MASK_DIFF = $(ECO_REPORTS)/mask_diff.tsv
+
+.PHONY: eco-mask-diff
+eco-mask-diff: $(ALARM_ECO_GDS) $(FINAL_GDS)
+	klayout -b -rd base=$(FINAL_GDS) -rd eco=$(ALARM_ECO_GDS) -rd out=$(ECO_MASK_DIFF) -r scripts/mask_diff.py
+
 # Picture of the change: the nets that the last attempt routed, over the final layout
 ECO_IMAGE = $(ECO_OUT)/alarm_eco.png
 
