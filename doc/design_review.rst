@@ -241,12 +241,14 @@ same way, on the requirements, the plan and the released project.
        Metal2 to Metal5. For four changed nets it changed the wires of 178 nets, 135 of them clock nets, and a
        changed net with Metal4 or Metal5 wires loses them when laid again on Metal2 and Metal3.
      - high
-     - The ECO stage holds every other net as a special net with its own shapes while the changed nets are routed
-       on Metal2 and Metal3, and gives each held net its wire back afterwards. It refuses a changed net with wires on
-       Via3 or above. A held signal net that crosses a new pin on Metal1 or Metal2 is routed again and listed; a
-       clock net never is.
-     - sign-off's ``frozen`` check of the ECO configuration (layer items and ``nets_rerouted``) and the stage's list
-       of routed nets (``runs/r19_eco_trial.rst``)
+     - The ECO stage holds every other net as a special net with its own shapes, the router's patch rectangles
+       from the base's DEF included and typed so that the router does not extend them, while the changed nets are
+       laid again whole on Metal2 and Metal3, and gives each held net its wire back afterwards. It refuses a changed
+       net with wires on Via3 or above. A held signal net on which the router leaves a marker is routed again in the
+       next attempt and listed; a clock net never is.
+     - sign-off's ``frozen`` check of the ECO configuration (layer items and ``nets_rerouted``, 71 in r20 and r21,
+       no clock net) and the stage's list of routed nets (``runs/r19_eco_trial.rst``, ``runs/r20_eco_route.rst``,
+       ``runs/r21_release.rst``)
    * - E2
      - The read-data term of bit 3 sits on 1.1's worst path class (``access_address`` to ``acknowledge_data``), and
        a metal-only change cannot size a cell.
@@ -254,7 +256,8 @@ same way, on the requirements, the plan and the released project.
      - The term enters after the read multiplexer through one spare multiplexer, where bit 3's path had 1.10 ns of
        slack in the rebuilt base, decoded from the same address nets as bits 0 to 2. The late status clear select
        drives a single multiplexer before its flop.
-     - the stage's slack at each new endpoint at both corners, then sign-off's slack check (``runs/r19_eco_trial.rst``)
+     - the stage's slack at each new endpoint at both corners (``acknowledge_data[3]`` +0.46 ns setup in r20), then
+       sign-off's slack check (``runs/r20_eco_route.rst``, ``runs/r21_release.rst``)
    * - E3
      - A base rebuilt from history has nothing tying it to release 1.1's masks, so ``frozen`` would pass against a
        base that differs after a tool change.
@@ -263,7 +266,9 @@ same way, on the requirements, the plan and the released project.
        stage compares the base with a committed digest of every instance's master, place and orientation, fill
        included, before it edits anything. The rebuild here did differ from r17 from the detailed route on, so the
        committed digest is that of the rebuild r18, and the ECO is not released as a change to r17's masks.
-     - ``make test-base-digest`` (a moved instance stops the stage, naming it) and ``runs/r18_base_rebuild.rst``
+     - ``make test-base-digest`` (a moved instance stops the stage, naming it), ``runs/r18_base_rebuild.rst`` and the
+       release run ``runs/r21_release.rst``, whose fresh clone rebuilt r18 to the digest; r17 itself is not rebuilt,
+       which stays open
    * - E4
      - The top-level testbench cannot place a W1C write in the cycle of an event, so "an event in the cycle of a
        clear wins" is untested for bits 0 to 3.

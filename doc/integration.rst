@@ -184,14 +184,29 @@ Release 1.2, alarm interrupts by direction
 Release 1.2 changes the alarm interrupts (the interface document's ``IRQ_STATUS`` and ``IRQ_ENABLE``) as a change in
 the metal and via layers alone, on the spare cells above. ``make alarm-eco`` makes it on a copy of release 1.1's final
 database in ``build/eco/mulgara/``, after checking that database against the committed digest
-``eco/base_1_1.digest``, and ``make signoff-eco-run`` signs it off with ``signoff/mulgara_eco.toml``. For such a change
-you would take again the netlist, the SPEF, the Liberty models at both corners and the GDS, and the masks of Metal1 to
-Metal3 and Via1 to Via2. The LEF, the pin order and every mask from Via3 up, the base layers included, stay as 1.1's.
+``eco/base_1_1.digest``, and ``make signoff-eco-run`` signs it off with ``signoff/mulgara_eco.toml``. Its views are in
+``build/eco/views/``. Its release run is r21 (``runs/r21_release.rst``).
 
-The change is not released. Its base has to be the database whose masks you already hold, r17, and the rebuild of
-1.1 on the machines available now gives another database from the detailed route on (``runs/r18_base_rebuild.rst``).
-The trial on that rebuild (``runs/r19_eco_trial.rst``) kept every cell, its place and the layers from Via3 up, and met
-timing, but its new wiring was not yet clean. Keep using release 1.1's views.
+What the chip takes again:
+
+- the netlist ``mulgara.v``: 34 spare cells are now connected, and 5 pins of the base moved to new nets;
+- the SPEF of each corner: 71 nets are routed anew, 68 of them changed and 3 held nets that crossed a new pin;
+- the Liberty models at both corners, written again from the changed database, each corner in a session of its own
+  (the model correlation compares them with the flat layout within 50 ps);
+- the GDS, and the masks of Metal1, Via1, Metal2, Via2 and Metal3 (5 masks): ``make eco-mask-diff`` finds these five
+  layers, and no other, different from the base's GDS. Metal1 changes only where a new via's Metal1 enclosure
+  reaches past a pin.
+
+What stays: the LEF and the pin order (``make check-eco-views`` finds them equal to 1.1's byte for byte), every cell,
+its place and orientation, the clock tree, the power grid, and every mask from Via3 up and below Metal1. Sign-off's
+``frozen`` check holds them against the base. The mean insertion delays are those of the table above within 3 ps
+(``clk`` 2.636 / 1.113 ns, ``aclk`` 2.546 / 1.068 ns at the slow and fast corners).
+
+The base of release 1.2 is r18, release 1.1 rebuilt by ``make`` here, and not r17, whose masks a chip taking 1.1
+would hold. r17 cannot be rebuilt on the machines available now and its database was not kept
+(``runs/r18_base_rebuild.rst``), and r18 differs from it in one cell (43,173 against 43,172) and in its routing. So
+for a chip that holds r17's masks, 1.2 is not a metal-only change: take every mask of release 1.2's GDS. For a chip
+that holds r18's masks, the five masks above are the change.
 
 Hand-off views
 --------------

@@ -210,3 +210,14 @@ cause and the fix for each.
      - 18
      - 808,595
      - 43,173
+   * - r20
+     - e46a7f8, ECO on r18
+     - ECO stage with the held patches, GDS, views and sign-off of the ECO configuration: SIGNOFF PASS mulgara-eco,
+       31 passed (``r20_eco_route.rst``)
+     - +0.036
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 808,595
+     - 43,173
