@@ -221,3 +221,25 @@ cause and the fix for each.
      - 0
      - 808,595
      - 43,173
+   * - r21
+     - d701d36 then b3e76e9, fresh clone
+     - base by ``make views``, then ``make signoff``: SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check
+       (``r21_release.rst``)
+     - +0.036
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 808,595
+     - 43,173
+   * - r22
+     - 3d8d8a9, fresh clone
+     - release 1.2: one ``make signoff``, SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check, figures
+       equal to r21's (``r21_release.rst``)
+     - +0.036
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 808,595
+     - 43,173

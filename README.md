@@ -12,25 +12,31 @@ macro.
 
 ## Status
 
-The head is release 1.1, commit 396957c (`git checkout 396957c`), which recovers power and area from release 1.0 at
-the same outline, pins, macro places and function. Its release run r17, one `make signoff THREADS=8` in a fresh clone
-of 396957c with the locked limits and testbench, gave **SIGNOFF PASS mulgara: 31 passed**, and every own check passed
-(`runs/r17_release.rst`). Release 1.0, commit 6a6f251 with run r09, stays signed off and buildable. The 1.1 figures
-below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the 1.0 fast insertion delays,
-which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release 1.1.
+The head is release 1.2, commit 3d8d8a9 (`git checkout 3d8d8a9`): release 1.1's design, rebuilt by `make`, with the
+alarm interrupts by direction applied as a metal-only ECO on the spare cells. Its release run r22, one
+`make signoff THREADS=8` in a fresh clone of 3d8d8a9, gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base
+and **SIGNOFF PASS mulgara-eco: 32 passed** on the changed database, and every own check of both passed
+(`runs/r21_release.rst`). The 1.2 figures below come from r22 (commit 3d8d8a9); r21, the same build made in two
+steps at b3e76e9, gave the same figures and the same final DEF. The commits after 3d8d8a9 hold records and documents
+only.
 
-Release 1.2, the alarm interrupts by direction as a metal-only ECO on release 1.1, is **not released**. Its patch, ECO
-stage, configuration and tests are at the head, and its trial r19 failed sign-off on the wiring of the change
-(`runs/r19_eco_trial.rst`). Its base is also not r17's: release 1.1 rebuilt by `make` on the machines available now
-(AMD EPYC, 15 cores) is r18, which signs off with 1.1's configuration (**SIGNOFF PASS mulgara: 31 passed**) but differs
-from r17 from the detailed route on, for a cause that the flow does not control (`runs/r18_base_rebuild.rst`). The
-head's flow still builds release 1.1's design; the commits after 396957c add the 1.2 machinery, records and documents,
-and change nothing that the 1.1 stages build.
+Release 1.2 is metal-only against the base that `make` rebuilds here, r18, and not against r17, the released 1.1
+database whose masks a chip would hold. No machine available now rebuilds r17, and r17's database was not kept
+(`runs/r18_base_rebuild.rst`), so the committed digest that the ECO stage checks is r18's, and the stage stops on any
+other base. A chip that holds r17's masks cannot take 1.2 as a metal-only change: it would take every mask of r18 with
+the change, since r18 differs from r17 in its cells (43,173 against 43,172) and its routing. This stays open in
+`signoff/pending` as `base-r17`.
+
+Release 1.1 is commit 396957c with run r17, and release 1.0 is commit 6a6f251 with run r09; both stay signed off and
+buildable. The 1.1 figures below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except
+the 1.0 fast insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of
+release 1.1.
 
 Which machines rebuild r17: the one that made r16 and r17, and no machine available now. Every machine of the AMD EPYC
-kind tried gives r18 exactly, whatever its CPU set, checkout path and load. The figures of r18 that differ from r17 are
-the machine's: setup +0.035 ns against +0.063 ns, hold +0.096 ns against +0.094 ns, 20.609 mW against 20.608 mW,
-43,173 cells against 43,172, and aclk's mean insertion -12 / +18 ps from 1.0's against -10 / +16 ps.
+kind tried (15 cores) gives r18 exactly, whatever its CPU set, checkout path and load, and the fresh clones of r21 and
+r22 gave it again. The figures of r18 that differ from r17 are the machine's: setup +0.035 ns against +0.063 ns, hold
++0.096 ns against +0.094 ns, 20.609 mW against 20.608 mW, 43,173 cells against 43,172, and aclk's mean insertion -12 /
++18 ps from 1.0's against -10 / +16 ps.
 
 | target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r17, 396957c |
 |---|---|---|---|
@@ -65,35 +71,42 @@ The mean insertion delays are the clock report's (`make clock-report`) on the fi
 capacitance instead of 0.88, a fault of the flow's extraction that release 1.1 fixes (`runs/r15_fresh_clone.rst`).
 Sign-off's own clock arrivals give the same differences between the releases within 3 ps.
 
-## Release 1.2 (not released)
+## Release 1.2
 
-The change sets `IRQ_STATUS.ALARM` on a rise of either alarm only, and adds `IRQ_STATUS.ALARM_FALL` and
-`IRQ_ENABLE.ALARM_FALL` (bit 3) for a fall, in the metal and via layers alone (`doc/interface.rst`, the specification's
-section on alarm interrupts by direction). Release 1.1's RTL, model, testbench, cases and flow stay in place, so that
-`make` still builds 1.1. The RTL, model, testbench and case change is `eco/alarm_direction.patch`, which
-`make eco-source` applies to a copy in `build/eco/src/`. `make alarm-eco` checks the built 1.1 database against
-`eco/base_1_1.digest`, connects the spare cells and routes the changed nets on Metal2 and Metal3 with every other net
-held. `signoff/mulgara_eco.toml` signs it off with the same locked limits, a `[frozen]` table on the 1.1 database and
-the patched design.
+Version 1.2 is commit 3d8d8a9 (`git checkout 3d8d8a9`), with release run r22 (`runs/r21_release.rst`, with the table
+of 1.1 against 1.2). The change sets `IRQ_STATUS.ALARM` on a rise of either alarm only, and adds
+`IRQ_STATUS.ALARM_FALL` and `IRQ_ENABLE.ALARM_FALL` (bit 3) for a fall, in the metal and via layers alone
+(`doc/interface.rst`, the specification's section on alarm interrupts by direction). Release 1.1's RTL, model,
+testbench, cases and flow stay in place, so that `make` still builds 1.1's design. The RTL, model, testbench and case
+change is `eco/alarm_direction.patch`, which `make eco-source` applies to a copy in `build/eco/src/`.
+`make alarm-eco` checks the built 1.1 database against `eco/base_1_1.digest`, connects 34 spare cells and routes the
+changed nets again on Metal2 and Metal3, with every other net held in place, its patch rectangles included.
+`signoff/mulgara_eco.toml` signs it off with the same locked limits, a `[frozen]` table on the 1.1 database and the
+patched design.
 
-| target (release 1.2) | limit | trial r19 on r18 (head) |
-|---|---|---|
-| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: routing, drc, lvs, parasitics, record; the other 27 checks passed |
-| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
-| Via3 and above, clock nets | unchanged, none rerouted | unchanged (`frozen` passed), no clock net rerouted |
-| nets rerouted | listed | 65: 68 changed nets less the tie nets left without load, and 3 held nets |
-| equivalence with the patched RTL | proved | proved |
-| setup, slow, both modes | slack >= 0 (1.1: +0.063 ns) | +0.035 ns |
-| hold, fast, both modes | slack >= 0 (1.1: +0.094 ns) | +0.020 ns |
-| power, typical corner | at most 21.7 mW | 20.609 mW |
-| mean insertion against 1.0 | within 25 ps | clk +10 / -3 ps, aclk -9 / +19 ps |
-| mutants on the patched RTL | 26 of 30, 14 of 20 | passed, with survivors 16 and 90 only |
-| clear against event, bits 0 to 3 | the event wins | `make test-registers`: 60 of 60 checks |
+| target (release 1.2) | limit | 1.1: r17, 396957c | 1.1 rebuilt: r18 | 1.2: r22, 3d8d8a9 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS of both configurations | mulgara: 31 passed | mulgara: 31 passed | mulgara: 31 passed; mulgara-eco: 32 passed |
+| cells added, removed, resized, moved | 0 | | | 0, 0, 0, 0 |
+| clock nets rerouted, Via3 and above | none, unchanged | | | none, unchanged (`frozen` 15 of 15) |
+| nets rerouted | listed | | | 71: 68 changed nets and 3 held ones (`runs/r21_release.rst`), none of them a clock net |
+| layers changed | listed, with the mask count | | | Metal1, Via1, Metal2, Via2, Metal3: 5 masks |
+| equivalence with the patched RTL | proved | | | proved (6 of 6) |
+| setup, slow, func / shift | slack >= 0 | +0.063 ns / +16.520 ns | +0.035 / +16.511 ns | +0.036 / +16.511 ns |
+| hold, fast, func / shift | slack >= 0 | +0.094 / +0.094 ns | +0.096 / +0.096 ns | +0.096 / +0.096 ns |
+| power, typical corner | at most 21.7 mW | 20.608 mW | 20.609 mW | 20.611 mW |
+| mean insertion against 1.0, slow / fast | within 25 ps | clk +10 / -3 ps, aclk -10 / +16 ps | clk +10 / -3 ps, aclk -12 / +18 ps | clk +10 / -3 ps, aclk -9 / +19 ps |
+| scan flush with the used spare flops | every chain | 8 of 8 | 8 of 8 | 8 of 8 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (1.1 RTL) | 28 of 30, 19 of 20 (1.1 RTL) | 29 of 30, 19 of 20 (patched RTL) |
+| clear against event, bits 0 to 3 | the event wins | | | `make test-registers`: 60 of 60 checks |
+| hand-off views | LEF and pin order as 1.1's | | | equal (`make check-eco-views`), `make check-views` 56 checks, models within 50 ps |
 
-The figures come from r19 on this head's machinery. The digest, `make test-base-digest` (a moved instance stops the
-stage) and the register file testbench with its failing case (`make test-registers-clear-wins`) run in the own checks,
-and the register file testbench and the lock, design, bench, coverage and mutant checks of both configurations run in
-CI.
+The 1.2 figures are r22's on commit 3d8d8a9; the r18 figures are sign-off's and the clock report's on the same clone's
+rebuilt base, and the r17 figures come from commit 396957c. The layers changed come from `make eco-mask-diff` in r21's
+clone, whose final DEF r22 repeats byte for byte. The digest check with its failing case (`make test-base-digest`), the
+views check with its failing case (`make test-check-eco-views`) and the register file testbench with its failing case
+(`make test-registers-clear-wins`) run in the own checks; the register file testbench and the lock, design, bench,
+coverage and mutant checks of both configurations run in CI.
 
 ## Release 1.1
 
@@ -165,6 +178,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make test-base-digest` | moves one instance of the base and passes when the digest check stops on it |
 | `make check-eco-views` | checks that the ECO's LEF and pin order file equal release 1.1's (`make test-check-eco-views` is its failing case) |
 | `make eco-image` | draws the nets that the ECO stage routed over the final layout |
+| `make eco-mask-diff` | compares the ECO's GDS with the base's layer by layer and lists the layers that differ |
 | `make eco-trial` | a trial metal-only ECO on a copy of the final database, with the cell comparison, scan flush and DRC on it |
 
 Each stage saves its database and is redone only when the content of its inputs changes. Set `THREADS` to pin the
@@ -188,45 +202,48 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- Release 1.2 is not released. Its trial r19 leaves 16 opens, 17 Metal2 spacing faults and one Metal3 short in the new
-  wiring: nets that kept their wires did not get their new branches joined, and the held nets' patch rectangles were
-  not held, so the router did not see them. One spacing marker, `u_tapctl/raw_alarm_next` against `u_tapctl/_0545_`,
-  which has Metal4 wires and stays held, is not removed by either fix (`runs/r19_eco_trial.rst`).
-- No machine available now rebuilds r17, and r17's database was not kept, so the committed digest is r18's. A
-  metal-only change on r18 does not fit the masks of release 1.1 that the chip holds. The tool builds used for r16
-  and r17 were not recorded, so the cause could not be pinned down (`runs/r18_base_rebuild.rst`).
-- The ECO configuration's record check needs a row in `runs/signoff.csv`, which only a passing run with `--record`
-  should write. No fresh-clone `make signoff` of the head was run, since its ECO part is known to fail.
+- Release 1.2 is a metal-only change of r18, release 1.1 as `make` rebuilds it here, and not of r17, whose masks a
+  chip taking 1.1 would hold. No machine available now rebuilds r17, r17's database was not kept, and the tool builds
+  used for r16 and r17 were not recorded, so the cause of the difference could not be pinned down and the committed
+  digest is r18's (`runs/r18_base_rebuild.rst`). For a chip with r17's masks, 1.2 means every mask again. This stays
+  open in `signoff/pending` as `base-r17`.
+- The ECO stage reroutes a held net on which the router leaves a marker, up to three attempts, each from the base
+  again (three signal nets in r20 to r22). A marker on a clock net, or on a net with wires from Via3 up, stops the
+  stage instead, and would need another spare or mapping.
+- The ECO's nets are laid again whole rather than keeping their wires, because the router did not join new branches
+  to kept wires (16 opens in r19). So 18 base nets, the outputs of the 3 used spare flops and 16 spare tie nets, whose
+  loads changed, have new routes, all on Metal2 and Metal3; their timing is in sign-off's, and the new endpoints'
+  slack is in `runs/r20_eco_route.rst`.
 
-- Release 1.0's integration notes gave `clk` and `aclk` 25 and 28 ps too early at the fast corner (1.091 and
-  1.021 ns for 1.116 and 1.049 ns), since the flow's extraction scaled the fast corner's capacitance twice. A chip tree
-  balanced to those figures is that much off at the fast corner; release 1.1's notes give both releases' figures.
+- Release 1.0's integration notes gave `clk` and `aclk` 25 and 28 ps too early at the fast corner (1.091 and 1.021 ns
+  for 1.116 and 1.049 ns), since the flow's extraction scaled the fast corner's capacitance twice. A chip tree balanced
+  to those figures is that much off at the fast corner; release 1.1's notes give both releases' figures.
 - The root trim's lumped timing of an edit can be off by 5 to 60 ps where the router lays the long wire into the tree
   again, so the trim needs its rounds (27 minutes in r16 and r17), and a fourth round would be needed if the third
   missed. The trim's own band is 10 ps, inside the target's 25 ps.
 - The floorplan check's starting utilization now holds the frozen outline to the cells of RTL freeze (46.05%). Release
   1.1's own cells fill 42.37% of the same core.
-- The clk tree's skew is 541 ps at the slow corner and 228 ps at the fast one (clock report, r17), against 384 and 156 ps in release 1.0, since the 51 bank
-  gates add gated branches that the tree builder balances coarsely. The worst setup paths see it as useful or as
-  harmful skew; both setup and hold are met at every corner.
-- Three mutants survive the locked testbench in release 1.1's draw. Two are known ones, proved equivalent by
-  k-induction (`make prove-mutants`): lane group 0's `snap` without reset and the current-stream FIFO's slot-3
-  compare. The third known one, `u_tapctl.run_keep` without reset, is no longer drawn, and its proof still passes on
-  the moved RTL. The new one is bit 11 of the imaginary magnitude stuck at 1 in the tap update's `head_weight`, the
-  weight by which the weakest tap is chosen. The locked testbench passes with it and it is not proved equivalent, so it
-  stays listed; the tap update's own testbench (`make test-tap-update-mutant`) fails on it in 39 of 125 checks. The release 1.2
-  testbench in the patch catches it too, and the draw on the patched RTL leaves only the two proved ones.
+- The clk tree's skew is 541 ps at the slow corner and 228 ps at the fast one (clock report, r17), against 384 and 156
+  ps in release 1.0, since the 51 bank gates add gated branches that the tree builder balances coarsely. The worst setup
+  paths see it as useful or as harmful skew; both setup and hold are met at every corner.
+- Three mutants survive the locked testbench in release 1.1's draw. Two are known ones, proved equivalent by k-induction
+  (`make prove-mutants`): lane group 0's `snap` without reset and the current-stream FIFO's slot-3 compare. The third
+  known one, `u_tapctl.run_keep` without reset, is no longer drawn, and its proof still passes on the moved RTL. The new
+  one is bit 11 of the imaginary magnitude stuck at 1 in the tap update's `head_weight`, the weight by which the weakest
+  tap is chosen. The locked testbench passes with it and it is not proved equivalent, so it stays listed; the tap
+  update's own testbench (`make test-tap-update-mutant`) fails on it in 39 of 125 checks. The release 1.2 testbench in
+  the patch catches it too, and the draw on the patched RTL leaves only the two proved ones.
 - The first trial metal-only ECO was made on r12's database, and its router rewired nets whose pins did not change
-  (mostly clock trunks, `runs/eco_trial.rst`). Release 1.2's stage holds every other net instead, and its trial r19
-  rerouted 65 nets, none of them a clock net.
+  (mostly clock trunks, `runs/eco_trial.rst`). Release 1.2's stage holds every other net instead, and reroutes 71 nets,
+  none of them a clock net.
 - Some of sign-off's RTL-to-netlist compare points rest on random cycles, not on proof.
 - The timing models are nominal and leave out the reset bound and the shift mode's reset bypass (integration notes).
 - The IR drop is computed with the supplies fed over the block's TopMetal1 pins, not from chip-level feed points. The
   chip shares the 3% between its levels. DRC ran without the density rules.
 - The lane count is 16, so a run correlates every second block and the taps refresh every second block, as the
   requirements accept.
-- The block places 43,172 cells against the estimate of 33,000. The specification's section on power and area
-  recovery gives the census by kind.
+- The block places 43,172 cells against the estimate of 33,000. The specification's section on power and area recovery
+  gives the census by kind.
 
 The block is one flat level, so timing across a hierarchy of hardened levels does not arise. The SRAM timing comes
 from the kit's Liberty at both corners.
