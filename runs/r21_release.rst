@@ -14,11 +14,11 @@ configurations with their own checks, with ``THREADS=8`` and the lock check appl
 r21
 ---
 
-The rebuilt base was r18 again: ``5_5_grt`` slow setup +0.062 ns and hold +0.292 ns, ``5_6_route`` slow setup
--0.269 ns (TNS -0.33 ns) and fast hold -0.101 ns, 739 nets changed by the route repair, ``6_final`` setup +0.035 ns
-and hold +0.096 ns. The ECO stage found it equal to the committed digest (``alarm eco: the base matches the digest,
-43499 lines``), and its final DEF is byte for byte r20's (the GDS files of r20, r21 and r22 differ only in the dates of their library and structure headers, and are equal
-byte for byte once those are cleared).
+The rebuilt base was r18 again: ``5_5_grt`` slow setup +0.062 ns and hold +0.292 ns, ``5_6_route`` slow setup -0.269 ns
+(TNS -0.33 ns) and fast hold -0.101 ns, 739 nets changed by the route repair, ``6_final`` setup +0.035 ns and hold
++0.096 ns. The ECO stage found it equal to the committed digest (``alarm eco: the base matches the digest, 43499
+lines``), and its final DEF is byte for byte r20's (the GDS files of r20, r21 and r22 differ only in the dates of their
+library and structure headers, and are equal byte for byte once those are cleared).
 
 ::
 
