@@ -32,14 +32,14 @@ First round
      - high
      - A peak at a lag that no tap holds takes a tap only when ``mag x 256 >= P x KEEP``. A second echo in the same
        pass is found once the first is cancelled, and the specification says so.
-     - ``test=echo_free``
+     - ``test=two_echoes`` (no tap moves in the echo-free blocks, and both echoes of one pass are cancelled)
    * - R3
      - A block of zeros after a signal block has power 0, every lag reads minus the old mean, and a leading-one
        normalization steps 15 taps by about 0.31 each.
      - high
      - A run whose residual power is below ``max(POWER_FLOOR, 1)`` leaves taps and alarms as they are. The step
        divides by the power of two at or above the power.
-     - ``test=zero_block``
+     - ``test=silence``
    * - R4
      - With ``rst_n`` asserted while a write waits at the register file, ``bvalid`` never rises and the bus hangs. A
        pulse on ``aresetn`` while a profile read waits returns the late answer for the next request. A write in the
@@ -49,13 +49,13 @@ First round
      - Four-phase level handshake, each side clearing its half on the other's reset, SLVERR with zero data for a
        request caught by the core reset, ready held low until the core's reset releases, and a sticky
        ``STATUS.CORE_RESET`` bit.
-     - ``test=reset_core``, ``test=reset_axi``
+     - ``test=core_reset``, ``test=axi_reset``
    * - R5
      - A one-cycle ``clk`` pulse that lands between two ``aclk`` edges is never seen, and a level held for one
        ``aclk`` cycle is seen at two ``clk`` edges, so a read-to-clear acts twice. Timing analysis passes both.
      - medium
      - The level handshake of R4, so neither side depends on the phase of ``clk`` within ``aclk``.
-     - ``test=reset_axi``
+     - ``test=axi_reset``
    * - R6
      - The chip's divider can put ``aclk`` 0.1 to 0.2 ns after ``clk``, differently at each corner, and a crossing
        path repaired to a few tens of ps of hold inside the block then fails where no hand-off view shows it.
@@ -122,7 +122,7 @@ Second round
      - high
      - ``s_axi_rready`` and ``s_axi_bready`` gate the next state of the valid registers directly, within the 7.5 ns
        input budget. Every other input still enters a flop first.
-     - ``test=axi``
+     - ``test=axi_protocol`` (ready held high, then toggled), ``test=workload`` (toggled)
    * - S2
      - An asynchronous reset assertion in one domain clears the flops that feed the other domain at an arbitrary
        time, so the running core can take a wrong address or data, and the slave's state can go metastable. Neither
@@ -137,7 +137,7 @@ Second round
      - high
      - The ``KEEP`` fraction applies only to lags that no tap holds. A tap whose lag is among the 16 strongest pass
        peaks steps whatever the peak's size.
-     - ``test=converge``
+     - ``test=slow_echo``
    * - S4
      - Setting or clearing ``HOLD`` during a run leaves a profile mixed from two blocks, or partly unwritten after
        reset while it no longer reads as zero, and the counter cannot show it.

@@ -54,12 +54,16 @@ The supplies ``VDD`` and ``VSS`` are the vertical TopMetal1 straps.
 Sample interface
 ----------------
 
-You drive ``rx_valid`` high for one ``clk`` cycle with the sample on ``rx_i`` and ``rx_q``, at most once every 25
-cycles and normally every 58 or 59. The cancelled sample leaves on ``tx_i`` and ``tx_q`` with ``tx_valid`` high for
-one cycle, two cycles after the edge that sampled ``rx_valid``, in the order the samples came. The block never stalls
-the stream. A strobe that comes within 24 cycles of the previous one is an overrun: that sample is still cancelled and
-output, with the last complete estimate, and ``IRQ_STATUS.OVERRUN`` is set. While the core reset is asserted,
-``rx_valid`` is ignored and ``tx_valid`` is low.
+You drive ``rx_valid`` high for one ``clk`` cycle with the sample on ``rx_i`` and ``rx_q``, at most once every 25 cycles
+(every 32 at 16 lanes, below) and normally every 58 or 59. The cancelled sample leaves on ``tx_i`` and ``tx_q`` with
+``tx_valid`` high for one cycle, two cycles after the edge that sampled ``rx_valid``, in the order the samples came. The
+block never stalls the stream. A strobe that comes within 24 cycles of the previous one is an overrun: that sample is
+still cancelled and output, with the last complete estimate, and ``IRQ_STATUS.OVERRUN`` is set. While the core's
+internal reset is asserted (Resets, below), up to and including the edge at which it releases, ``rx_valid`` is ignored
+and ``tx_valid`` is low.
+
+At 16 lanes the correlator needs strobes at least 32 cycles apart. Closer strobes overwrite residual history before
+the run reads it, and that run's residual profile, peaks, taps and residual alarm are then undefined.
 
 AXI4-Lite
 ---------
@@ -70,15 +74,18 @@ The slave follows AXI4-Lite with a 13-bit byte address and 32-bit data. It holds
 that answer has completed. The answer is delivered exactly once, whether ``bready`` and ``rready`` are held high or
 toggled, so a master may keep them high and issue requests back to back.
 
-When a write and a read are both waiting while the slave is idle, the write is taken first.
+When a write (``awvalid`` and ``wvalid`` both high) and a read are both waiting while the slave is idle, the write is
+taken first.
 
 An address whose two low bits are not zero is answered with SLVERR, and a write there has no effect. A read of an
 unmapped address returns zero with OKAY. A write to an unmapped or read-only address is ignored with
 OKAY. Only the bytes with their strobe set are written. A register write takes effect in the ``clk`` domain before the
 B answer is given, so a read that follows the answer sees it.
 
-The core processes a request within a few cycles, except a profile read, which can wait up to 40 ``clk`` cycles while
-the reduction network writes that SRAM.
+A write takes effect at the second ``clk`` edge after its AW/W handshake. A read returns the register as it stands after
+the first ``clk`` edge after its AR handshake. ``bvalid`` or ``rvalid`` rises at the second ``aclk`` edge after the
+handshake. A profile read takes four ``clk`` cycles more, and up to 40 more while the reduction network writes that
+SRAM. A request behind a profile read that an AXI reset abandoned can also take up to 40 ``clk`` cycles more.
 
 Register map
 ------------
@@ -173,13 +180,15 @@ ALARM_RES       0x00000060  captured at the next run's start              never
 POWER_FLOOR     0x00000001  captured at the next run's start              never
 IRQ_ENABLE      0x00000000  ``irq`` follows one ``clk`` cycle later       never
 IRQ_STATUS      0x00000000  A 1 clears its bit if the strobe of byte 0    Every profile done sets ``DONE``, also in a
-                            is set. ``irq`` follows one ``clk`` cycle     held run. When a run is done, a rise of
-                            later.                                        either alarm sets ``ALARM`` and a fall of
-                                                                          either sets ``ALARM_FALL``, so one alarm
-                                                                          rising and the other falling sets both. A run
-                                                                          below the power floor changes no alarm and
-                                                                          sets neither. An overrun sets ``OVERRUN``. An
-                                                                          event in the cycle of a clear wins.
+                            is set. ``irq`` follows one ``clk`` cycle     held run. When a run is done, a rise of either
+                            later.                                        alarm sets ``ALARM`` and a fall of either sets
+                                                                          ``ALARM_FALL``, so one alarm rising and the
+                                                                          other falling sets both. ``ALARM`` and
+                                                                          ``ALARM_FALL`` are set one ``clk`` cycle after
+                                                                          the alarm outputs change. A run below the
+                                                                          power floor changes no alarm and sets neither.
+                                                                          An overrun sets ``OVERRUN`` at E2 of the later
+                                                                          sample. An event in the cycle of a clear wins.
 STATUS          0x00000100  A 1 in bit 8 clears ``CORE_RESET`` if the     ``BUSY`` rises and ``HOLD_ACTIVE`` takes
                             strobe of byte 1 is set and the core is out   ``CTRL.HOLD`` when a run starts. ``BUSY``
                             of reset. The other bits ignore writes.       falls, and the alarms may change, when the run
@@ -219,16 +228,16 @@ host that reads all 1,024 words at eight ``aclk`` cycles a word would mix two bl
 profile done comes about 16,450 cycles after the block's last sample and the next run's first writes about 13,900
 cycles after that, which is room for one pass over both profiles at that rate, but not with other traffic between.
 
-To read one block's profiles in full, you set ``CTRL.HOLD``, wait for the next profile done (``IRQ_STATUS.DONE``) or
-read ``PROF_COUNT``, and read. The hold value is captured once per run at its start, for both profiles, so a run whose
-writes are skipped leaves the SRAMs exactly as the last complete run wrote them. ``STATUS.HOLD_ACTIVE`` shows the value
-that the latest run captured. ``PROF_COUNT`` increases, and ``STATUS.PROF_VALID`` is set, only when a run has written
-both profiles completely. When you clear ``CTRL.HOLD``, the next run writes again. Reading ``PROF_COUNT`` before and
-after the profile reads tells you whether the words came from one run.
+To read one block's profiles in full, you set ``CTRL.HOLD``, clear ``IRQ_STATUS.DONE``, wait until ``DONE`` is set
+again, and read. The hold value is captured once per run at its start, for both profiles, so a run whose writes are
+skipped leaves the SRAMs exactly as the last complete run wrote them. ``STATUS.HOLD_ACTIVE`` shows the value that the
+latest run captured. ``PROF_COUNT`` increases, and ``STATUS.PROF_VALID`` is set, only when a run has written both
+profiles completely. When you clear ``CTRL.HOLD``, the next run writes again. Without ``HOLD``, ``PROF_COUNT`` does not
+show a mix, because a run's passes write before its profile done.
 
-Profile done comes before tap control has finished the run. ``RAW_POWER``, ``RES_POWER``, ``RAW_PEAK``,
-``RES_PEAK``, ``PEAK``, the alarms and ``STATUS.BUSY`` change together when the run is done, a few hundred cycles
-later, so read them once ``STATUS.BUSY`` is 0.
+Profile done comes before tap control has finished the run. ``RAW_POWER``, ``RES_POWER``, ``RAW_PEAK``, ``RES_PEAK``,
+``PEAK``, the alarms and ``STATUS.BUSY`` change together when the run is done, at most 300 ``clk`` cycles after profile
+done, so read them once ``STATUS.BUSY`` is 0.
 
 Until a profile has been written completely since the core reset ended (``STATUS.PROF_VALID`` is 0), every profile
 word reads as zero.

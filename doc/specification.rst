@@ -362,9 +362,10 @@ passes per run                         2 x ceil(512 / LANES), 32 at 32 lanes and
 run length                             32 x 257 = 8,224 cycles at 32 lanes, so every block is correlated; 16,448 at 16 lanes,
                                        longer than one block, so every second block is correlated
 history depth                          1,024 samples a buffer, of which a run needs 767 (its 256 and 511 before them)
-write pointer margin                   at 16 lanes a run lasts about 290 samples, so the oldest word it needs is
-                                       overwritten 1,024 - 767 - 290 = 33 samples after the run has read it, because
-                                       the oldest lags of each path are read first
+write pointer margin                   the residual passes start P x 257 cycles after the run starts, for P passes a
+                                       path, when the write pointer has used P x 257 / s of the 1,024 - 767 = 257 spare
+                                       samples at s cycles a sample, so the history holds while s >= P: 32 cycles at 16
+                                       lanes, 16 at 32 lanes
 accumulator width                      256 x 128 = 32,768, so 17 bits signed
 estimate width                         16 x 2^31 = 2^35 plus rx x 2^15, so 37 bits signed
 macro area                             three 512 x 32 at 79,720 um2 and two 256 x 32 at 49,489 um2, 338,137 um2
