@@ -1,0 +1,18 @@
+# Mulgara reset-assertion crossing timing
+
+RESET_CROSSING_DB ?= build/mulgara/6_final.odb
+RESET_CROSSING_VIEWS ?= $(VIEWS_DIR)
+RESET_CROSSING_OUT ?= build/reset_crossing
+RESET_CROSSING_THREADS ?= 2
+
+.PHONY: reset-crossing test-reset-crossing
+
+# The database and views are read as they stand. Neither is a prerequisite, so that this never runs a flow stage.
+reset-crossing:
+	bash scripts/reset_crossing/run.sh --db $(RESET_CROSSING_DB) --views $(RESET_CROSSING_VIEWS) \
+	    --out $(RESET_CROSSING_OUT) --threads $(RESET_CROSSING_THREADS)
+
+# The check must fail with a delay on the core reset net and with the clear and set arcs off
+test-reset-crossing:
+	bash tests/reset_crossing/failing_cases.sh $(RESET_CROSSING_DB) $(RESET_CROSSING_VIEWS) \
+	    $(RESET_CROSSING_OUT)-test $(RESET_CROSSING_THREADS)

@@ -160,8 +160,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks, then the release 1.2 ECO, its sign-off and its own checks |
-| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench and the extraction factor test |
+| `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench, the extraction factor test and the reset-assertion crossing timing |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
+| `make reset-crossing` | times every path from one domain's reset synchronizer through a register's asynchronous clear or set into the other clock domain, with OpenSTA's clear and set arcs enabled, in both modes at both corners, and fails on a negative slack or a search without a path (`make test-reset-crossing` is its failing case) |
 | `make model-correlation` | times the Liberty models against the flat layout, port group by port group |
 | `make prove-mutants` | proves the three surviving mutants equivalent by k-induction |
 | `make test-tap-update` | the tap update's own testbench, whose weakest-tap choices catch the mutant that the locked testbench leaves (`make test-tap-update-mutant` runs it on that mutant and passes when it fails there) |
