@@ -81,11 +81,11 @@ eco-own-checks: $(ALARM_ECO_NETLIST) $(ECO_VIEWS_DIR)/mulgara.pins
 	$(MAKE) --no-print-directory -k CORRELATION_VIEWS=$(ECO_VIEWS_DIR) CORRELATION_DB=$(ALARM_ECO_DB) \
 	    CORRELATION_OUT=build/eco/correlation model-correlation || status=1; \
 	$(MAKE) --no-print-directory -k RESET_CROSSING_DB=$(ALARM_ECO_DB) RESET_CROSSING_VIEWS=$(ECO_VIEWS_DIR) \
-	    RESET_CROSSING_OUT=build/eco/reset_crossing reset-crossing || status=1; \
+	    RESET_CROSSING_OUT=build/eco/reset_crossing reset-crossing test-reset-crossing || status=1; \
 	$(MAKE) --no-print-directory -k eco-spare-list eco-image check-eco-views test-check-eco-views test-base-digest \
 	    test-registers test-registers-clear-wins || status=1; \
 	exit $$status
 
 own-checks: check-utilization scan-sim test-scan-sim clock-report check-current test-check-current xcheck test-xcheck \
     check-views test-check-views model-correlation test-model-correlation prove-mutants test-prove-mutants \
-    test-tap-update test-tap-update-mutant test-extraction reset-crossing test-reset-crossing
+    test-tap-update test-tap-update-mutant test-extraction

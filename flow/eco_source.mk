@@ -1,7 +1,8 @@
 # Release 1.2 sources
 
-# The patch changes a copy of the RTL, model, testbench and cases, so that the committed ones still build release 1.1.
-ECO_PATCH = eco/alarm_direction.patch
+# The patches change a copy of the RTL, model, testbench and cases, so that the committed ones still build release 1.1:
+# the alarm interrupts by direction, then the AXI reset taken through D by the two flops that the register file reads.
+ECO_PATCH = eco/alarm_direction.patch eco/reset_crossing.patch
 ECO_SRC = build/eco/src
 ECO_SRC_STAMP = $(ECO_SRC).stamp
 ECO_SRC_INPUTS = $(ECO_PATCH) design.json $(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*/*))
@@ -21,7 +22,9 @@ $(ECO_SRC)/design.json: $(ECO_SRC_STAMP)
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	python3 -c 'import json, sys; \
 	    path = "$(ECO_SRC)/design.json"; d = json.load(open(path)); p = "$(ECO_SRC)/"; \
 	    d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d.get("inc") or []]; \

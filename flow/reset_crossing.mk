@@ -1,7 +1,9 @@
 # Mulgara reset-assertion crossing timing
 
-RESET_CROSSING_DB ?= build/mulgara/6_final.odb
-RESET_CROSSING_VIEWS ?= $(VIEWS_DIR)
+# The release database by default; RESET_CROSSING_DB and RESET_CROSSING_VIEWS name another, such as release 1.1's.
+
+RESET_CROSSING_DB ?= build/eco/mulgara/6_final.odb
+RESET_CROSSING_VIEWS ?= build/eco/views
 RESET_CROSSING_OUT ?= build/reset_crossing
 RESET_CROSSING_THREADS ?= 2
 

@@ -204,6 +204,35 @@ move_pin spare_69_nand2 B [new_net eco_control_region spare_67_nor2/Y]
 move_pin spare_69_mux2 S [new_net eco_read_term_n spare_69_nand2/Y]
 move_pin spare_69_mux2 A1 $read_other_n
 move_pin u_regs/_3629_ B [new_net eco_read_other_n spare_69_mux2/X]
+
+# Take the AXI reset through D in request and axi_in_reset
+# The register file reads both flops in the clk domain. Cleared through RESET_B, they reached it 1.5 ns after the
+# synchronizer's clock-to-output, and u_regs.acknowledge_data missed setup by up to 0.5 ns at the slow corner. Through
+# D they change at the first aclk edge after the internal reset asserts. The reset leaf that cleared them keeps eight
+# loads: it gives up their two RESET_B pins and feeds axi_in_reset's D and an inverter of spare_80, beside both flops.
+# axi_in_reset's cell holds the inverse of the flag, so its D takes the reset net itself; request's D takes its next
+# value gated by the reset, as a NOR of the two inverses.
+set request_next [pin_net {u_axi/request$_DFFE_PN0P_/D}]
+set axi_reset_leaf [pin_net {u_axi/request$_DFFE_PN0P_/RESET_B}]
+if {[[pin_net {u_axi/axi_in_reset$_DFF_PN1_/RESET_B}] getName] ne [$axi_reset_leaf getName]} {
+    error "alarm eco: request and axi_in_reset are not cleared from one reset net"
+}
+set spare_tie_high [pin_net spare_80_tiehi/L_HI]
+move_pin spare_80_inv0 A $request_next
+move_pin spare_80_inv1 A $axi_reset_leaf
+move_pin spare_80_nor2 A [new_net eco_request_next_n spare_80_inv0/Y]
+move_pin spare_80_nor2 B [new_net eco_axi_reset spare_80_inv1/Y]
+move_pin {u_axi/request$_DFFE_PN0P_} D [new_net eco_request_next spare_80_nor2/Y]
+move_pin {u_axi/request$_DFFE_PN0P_} RESET_B $spare_tie_high
+move_pin {u_axi/axi_in_reset$_DFF_PN1_} D $axi_reset_leaf
+move_pin {u_axi/axi_in_reset$_DFF_PN1_} RESET_B $spare_tie_high
+foreach net [list $axi_reset_leaf $spare_tie_high] {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    puts "alarm eco: [$net getName] drives $loads pins"
+    if {$loads > 8} {
+        error "alarm eco: [$net getName] drives $loads pins, over the fanout limit of 8"
+    }
+}
 puts "alarm eco: [dict size $changed_nets] nets changed"
 
 # Keep Via3 and above
@@ -368,7 +397,8 @@ puts "alarm eco: wrote $::env(FINAL_DEF) and $::env(FINAL_NETLIST)"
 extract_corners $::env(REPORTS_DIR)/6_final
 report_corner_timing alarm_eco
 set endpoints {spare_68_flop/D spare_69_flop/D spare_55_flop/D {u_tapctl/alarm_changed$_DFF_PN0_/D}
-    {u_regs/irq$_DFF_PN0_/D} {u_regs/acknowledge_data\[3\]$_DFF_P_/D}}
+    {u_regs/irq$_DFF_PN0_/D} {u_regs/acknowledge_data\[3\]$_DFF_P_/D} {u_axi/request$_DFFE_PN0P_/D}
+    {u_axi/axi_in_reset$_DFF_PN1_/D}}
 foreach corner $::env(CORNERS) {
     foreach delay {max min} {
         foreach endpoint $endpoints {

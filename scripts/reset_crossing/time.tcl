@@ -16,10 +16,12 @@ file mkdir $out
 
 # Registers that the specification names as the crossings of each direction
 # Each must be passed by a setup path in both modes and by a hold path in the functional mode, so that a renamed
-# register or a lost arc shows.
+# register or a lost arc shows. The AXI slave's two flops that the register file reads take the AXI reset through D,
+# so no path is expected from aclk; an empty search there stands only where the AXI reset does reach clear pins
+# (their recovery checks), so that the search itself is shown to run.
 set named_crossings {
     clk-aclk {u_regs/core_in_reset u_regs/acknowledge}
-    aclk-clk {u_axi/request u_axi/axi_in_reset}
+    aclk-clk {}
 }
 
 # Read the layout and the corner's parasitics
@@ -168,6 +170,17 @@ foreach {from to} {clk aclk aclk clk} {
             } else {
                 lappend failures "$direction $check: no path found, though setup paths start at\
                     [join $others {, }]"
+            }
+        } elseif {$count == 0 && [llength [dict get $named_crossings $direction]] == 0} {
+            sta::arrivals_invalid
+            set recovery [find_timing_paths -from [get_clocks $from] -to $async_pins -path_delay $delay \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $recovery]} {
+                set pin [get_full_name [[[lindex $recovery 0] path] pin]]
+                puts "reset crossing: $mode $corner $direction $check: no path, and none expected; the $from domain's\
+                    reset does reach clear and set pins, such as $pin"
+            } else {
+                lappend failures "$direction $check: neither a crossing nor a clear or set pin reached from $from"
             }
         } elseif {$count == 0} {
             lappend failures "$direction $check: no path found, though the $mode mode has crossings"
