@@ -14,7 +14,7 @@ reset-crossing:
 	bash scripts/reset_crossing/run.sh --db $(RESET_CROSSING_DB) --views $(RESET_CROSSING_VIEWS) \
 	    --out $(RESET_CROSSING_OUT) --threads $(RESET_CROSSING_THREADS)
 
-# The check must fail with a delay on the core reset net and with the clear and set arcs off
+# The check must fail with the core reset delayed, with the clear and set arcs off, and on release 1.1's layout
 test-reset-crossing:
 	bash tests/reset_crossing/failing_cases.sh $(RESET_CROSSING_DB) $(RESET_CROSSING_VIEWS) \
-	    $(RESET_CROSSING_OUT)-test $(RESET_CROSSING_THREADS)
+	    $(RESET_CROSSING_OUT)-test $(RESET_CROSSING_THREADS) $(FINAL_DB) $(VIEWS_DIR)

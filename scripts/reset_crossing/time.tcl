@@ -161,7 +161,19 @@ foreach {from to} {clk aclk aclk clk} {
             set starts [lmap end $ends {get_full_name [[[$end path] start_path] pin]}]
             dict set setup_starts $direction [lsort -unique $starts]
         }
-        if {$count == 0 && $mode eq "shift" && $check eq "hold"} {
+        if {$count == 0 && [llength [dict get $named_crossings $direction]] == 0} {
+            # Shown to run: the domain's reset reaches clear and set pins, by their recovery checks
+            sta::arrivals_invalid
+            set recovery [find_timing_paths -from [get_clocks $from] -to $async_pins -path_delay max \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $recovery]} {
+                set pin [get_full_name [[[lindex $recovery 0] path] pin]]
+                puts "reset crossing: $mode $corner $direction $check: no path, and none expected; the $from domain's\
+                    reset does reach clear and set pins, such as $pin"
+            } else {
+                lappend failures "$direction $check: neither a crossing nor a clear or set pin reached from $from"
+            }
+        } elseif {$count == 0 && $mode eq "shift" && $check eq "hold"} {
             set starts [dict get $setup_starts $direction]
             set others [lmap start $starts {expr {$start in {rst_n aresetn} ? [continue] : $start}}]
             if {[llength $starts] > 0 && [llength $others] == 0} {
@@ -170,17 +182,6 @@ foreach {from to} {clk aclk aclk clk} {
             } else {
                 lappend failures "$direction $check: no path found, though setup paths start at\
                     [join $others {, }]"
-            }
-        } elseif {$count == 0 && [llength [dict get $named_crossings $direction]] == 0} {
-            sta::arrivals_invalid
-            set recovery [find_timing_paths -from [get_clocks $from] -to $async_pins -path_delay $delay \
-                -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $recovery]} {
-                set pin [get_full_name [[[lindex $recovery 0] path] pin]]
-                puts "reset crossing: $mode $corner $direction $check: no path, and none expected; the $from domain's\
-                    reset does reach clear and set pins, such as $pin"
-            } else {
-                lappend failures "$direction $check: neither a crossing nor a clear or set pin reached from $from"
             }
         } elseif {$count == 0} {
             lappend failures "$direction $check: no path found, though the $mode mode has crossings"

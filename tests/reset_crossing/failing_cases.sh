@@ -3,14 +3,17 @@
 #
 # The check must pass the layout as it stands, fail it with the core reset delayed, naming a missed setup path into the
 # aclk domain, and fail it with the clear and set arcs left off, naming a direction without a path.
-# The test times the functional mode at the fast corner, where the layout passes; at the slow corner the layout itself
-# misses (the README's open items), so a fault there would prove nothing.
+# The faults are timed in the functional mode at the fast corner. Last, release 1.1's layout, whose AXI slave cleared
+# request and axi_in_reset through their reset pins, must fail at the slow corner on a missed setup path from the AXI
+# reset into the clk domain.
 
 set -u
 database=$1
 views=$2
 work=$3
 threads=$4
+base_database=$5
+base_views=$6
 run="bash scripts/reset_crossing/run.sh --db $database --views $views --threads $threads --modes func --corners fast"
 
 rm -rf "$work"
@@ -44,4 +47,15 @@ if ! grep -E '^reset crossing: FAIL func fast clk-aclk setup: no path found' "$w
     echo "reset crossing test: FAIL, the check failed without naming a direction that has no path"
     exit 1
 fi
-echo "reset crossing test: PASS, the check failed on both faults and passed the layout as it stands"
+echo "reset crossing test: release 1.1's layout at the slow corner"
+if bash scripts/reset_crossing/run.sh --db "$base_database" --views "$base_views" --threads "$threads" --modes func \
+    --corners slow --out "$work/release_1_1" > "$work/release_1_1.log" 2>&1; then
+    echo "reset crossing test: FAIL, the check passed release 1.1's layout"
+    exit 1
+fi
+if ! grep -E '^reset crossing: FAIL func slow aclk-clk setup slack -[0-9.]+ ns from u_rst_axi/.* through u_axi/' \
+    "$work/release_1_1.log" | head -3 | grep .; then
+    echo "reset crossing test: FAIL, release 1.1's layout failed without a missed path from the AXI reset"
+    exit 1
+fi
+echo "reset crossing test: PASS, the check failed on both faults and on release 1.1's layout, and passed the layout"
