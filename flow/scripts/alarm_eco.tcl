@@ -206,27 +206,45 @@ move_pin spare_69_mux2 A1 $read_other_n
 move_pin u_regs/_3629_ B [new_net eco_read_other_n spare_69_mux2/X]
 
 # Take the AXI reset through D in request and axi_in_reset
-# The register file reads both flops in the clk domain. Cleared through RESET_B, they reached it 1.5 ns after the
-# synchronizer's clock-to-output, and u_regs.acknowledge_data missed setup by up to 0.5 ns at the slow corner. Through
-# D they change at the first aclk edge after the internal reset asserts. The reset leaf that cleared them keeps eight
-# loads: it gives up their two RESET_B pins and feeds axi_in_reset's D and an inverter of spare_80, beside both flops.
-# axi_in_reset's cell holds the inverse of the flag, so its D takes the reset net itself; request's D takes its next
-# value gated by the reset, as a NOR of the two inverses.
+# The register file reads both flops in the clk domain. Cleared or set through RESET_B, they reached it 1.5 ns after
+# the synchronizer's clock-to-output, and u_regs.acknowledge_data missed setup by up to 0.5 ns at the slow corner.
+# Through D they change at the first aclk edge after the internal reset asserts. The reset leaf that drove both reset
+# pins feeds an inverter of spare_80 instead, beside both flops, whose output is the reset, high while asserted.
+# request's D takes its next value gated by the reset, as a NOR of the two inverses. axi_in_reset's cell held the
+# inverse of the flag, a set flop built from a reset one; it now holds the flag itself, from the reset on D, as the
+# patched RTL's synthesis does, and spare_79's free inverter gives its functional loads the inverse that they read.
+# Its scan successor keeps the flop's output.
 set request_next [pin_net {u_axi/request$_DFFE_PN0P_/D}]
 set axi_reset_leaf [pin_net {u_axi/request$_DFFE_PN0P_/RESET_B}]
 if {[[pin_net {u_axi/axi_in_reset$_DFF_PN1_/RESET_B}] getName] ne [$axi_reset_leaf getName]} {
     error "alarm eco: request and axi_in_reset are not cleared from one reset net"
 }
 set spare_tie_high [pin_net spare_80_tiehi/L_HI]
+set flag_inverse [pin_net {u_axi/axi_in_reset$_DFF_PN1_/Q}]
+set flag_loads {}
+foreach iterm [$flag_inverse getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend flag_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+if {[llength $flag_loads] == 0} {
+    error "alarm eco: axi_in_reset's output has no functional load"
+}
 move_pin spare_80_inv0 A $request_next
 move_pin spare_80_inv1 A $axi_reset_leaf
-move_pin spare_80_nor2 A [new_net eco_request_next_n spare_80_inv0/Y]
-move_pin spare_80_nor2 B [new_net eco_axi_reset spare_80_inv1/Y]
+set request_next_n [new_net eco_request_next_n spare_80_inv0/Y]
+set axi_reset [new_net eco_axi_reset spare_80_inv1/Y]
+move_pin spare_80_nor2 A $request_next_n
+move_pin spare_80_nor2 B $axi_reset
 move_pin {u_axi/request$_DFFE_PN0P_} D [new_net eco_request_next spare_80_nor2/Y]
 move_pin {u_axi/request$_DFFE_PN0P_} RESET_B $spare_tie_high
-move_pin {u_axi/axi_in_reset$_DFF_PN1_} D $axi_reset_leaf
+move_pin {u_axi/axi_in_reset$_DFF_PN1_} D $axi_reset
 move_pin {u_axi/axi_in_reset$_DFF_PN1_} RESET_B $spare_tie_high
-foreach net [list $axi_reset_leaf $spare_tie_high] {
+move_pin spare_79_inv1 A $flag_inverse
+set flag_inverse_out [new_net eco_axi_in_reset_n spare_79_inv1/Y]
+foreach load $flag_loads {
+    move_pin [lindex $load 0] [lindex $load 1] $flag_inverse_out
+}
+foreach net [list $axi_reset_leaf $spare_tie_high $axi_reset $flag_inverse $flag_inverse_out] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     puts "alarm eco: [$net getName] drives $loads pins"
     if {$loads > 8} {
