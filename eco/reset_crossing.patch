@@ -22,7 +22,7 @@
                      end
                  end
                  default: begin
-@@ -151,6 +148,20 @@
+@@ -151,6 +148,30 @@
          end
      end
  
@@ -33,17 +33,27 @@
 +    always_ff @(posedge aclk) begin
 +        if (!axi_rst_n) begin
 +            request <= 1'b0;
-+        end else if (state == ACCEPT && !core_in_reset) begin
-+            request <= 1'b1;
-+        end else if (state == WAIT && answer_now) begin
-+            request <= 1'b0;
++        end else begin
++            case (state)
++                ACCEPT: begin
++                    if (!core_in_reset) begin
++                        request <= 1'b1;
++                    end
++                end
++                WAIT: begin
++                    if (answer_now) begin
++                        request <= 1'b0;
++                    end
++                end
++                default: ;
++            endcase
 +        end
 +    end
 +
      // Capture the request behind the accepted handshake
      assign request_load = take_write | take_read;
  
-@@ -218,13 +229,9 @@
+@@ -218,13 +239,9 @@
          end
      end
  
