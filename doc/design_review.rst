@@ -129,8 +129,12 @@ Second round
        timing analysis nor RTL simulation shows it.
      - high
      - Each reset synchronizer registers assertion as well as release, so every internal reset changes just after a
-       clock edge and the clear-to-output paths into the other domain are timed, recovery and removal included.
-     - ``test=reset_core``, ``test=reset_axi``, and the sign-off timing
+       clock edge. The slave's ``request`` and ``axi_in_reset`` take the AXI reset through D, so their paths into
+       the register file start at clock-to-output arcs. The paths from the core reset through the reset pins of
+       ``u_regs.core_in_reset`` and ``u_regs.acknowledge`` into the ``aclk`` domain are timed with the
+       clear-to-output arcs enabled, both modes, both corners.
+     - ``test=core_reset``, ``test=axi_reset``, the sign-off timing (recovery and removal), and
+       ``make reset-crossing`` on the release database (run r23)
    * - S3
      - Taps step only for kept peaks, and a peak is kept only above ``KEEP x P / 256``. An echo of gain 0.5 then
        stops converging at a residual of 0.25, only 6 dB down.
@@ -264,11 +268,12 @@ same way, on the requirements, the plan and the released project.
      - medium
      - 1.1's RTL, testbench, cases and scripts stay in place, the 1.2 change is the patch in ``eco/``, and the ECO
        stage compares the base with a committed digest of every instance's master, place and orientation, fill
-       included, before it edits anything. The rebuild here did differ from r17 from the detailed route on, so the
-       committed digest is that of the rebuild r18, and the ECO is not released as a change to r17's masks.
-     - ``make test-base-digest`` (a moved instance stops the stage, naming it), ``runs/r18_base_rebuild.rst`` and the
-       release run ``runs/r21_release.rst``, whose fresh clone rebuilt r18 to the digest; r17 itself is not rebuilt,
-       which stays open
+       included, before it edits anything. The family 25 machines' rebuild, r18, differed from r17 from the detailed
+       route on, and release 1.2 is built on it, so 1.2 is not released as a change to r17's masks. The family 23
+       machine of r23 rebuilds every recorded figure of r17, and the committed digest is now that base's.
+     - ``make test-base-digest`` (a moved instance stops the stage, naming it), ``runs/r18_base_rebuild.rst``, the
+       release run ``runs/r21_release.rst``, whose fresh clone rebuilt r18 to the digest then, and
+       ``runs/r23_reset_crossing.rst``; equality with r17's masks cannot be shown, which stays open
    * - E4
      - The top-level testbench cannot place a W1C write in the cycle of an event, so "an event in the cycle of a
        clear wins" is untested for bits 0 to 3.

@@ -182,10 +182,10 @@ Release 1.2, alarm interrupts by direction
 ------------------------------------------
 
 Release 1.2 changes the alarm interrupts (the interface document's ``IRQ_STATUS`` and ``IRQ_ENABLE``) as a change in
-the metal and via layers alone, on the spare cells above. ``make alarm-eco`` makes it on a copy of release 1.1's final
-database in ``build/eco/mulgara/``, after checking that database against the committed digest
-``eco/base_1_1.digest``, and ``make signoff-eco-run`` signs it off with ``signoff/mulgara_eco.toml``. Its views are in
-``build/eco/views/``. Its release run is r21 (``runs/r21_release.rst``).
+the metal and via layers alone, on the spare cells above. At its commit, 3d8d8a9, ``make alarm-eco`` makes it on a
+copy of release 1.1's final database in ``build/eco/mulgara/``, after checking that database against the committed
+digest ``eco/base_1_1.digest``, and ``make signoff-eco-run`` signs it off with ``signoff/mulgara_eco.toml``. Its views
+are in ``build/eco/views/``. Its release runs are r21 and r22 (``runs/r21_release.rst``).
 
 What the chip takes again:
 
@@ -207,6 +207,20 @@ would hold. r17 cannot be rebuilt on the machines available now and its database
 (``runs/r18_base_rebuild.rst``), and r18 differs from it in one cell (43,173 against 43,172) and in its routing. So
 for a chip that holds r17's masks, 1.2 is not a metal-only change: take every mask of release 1.2's GDS. For a chip
 that holds r18's masks, the five masks above are the change.
+
+After release 1.2: reset crossings
+----------------------------------
+
+The head, which is not a release, adds to the same ECO the AXI slave's ``request`` and ``axi_in_reset`` taking the
+AXI reset through D, so that the register file sees them change only at an ``aclk`` edge (the specification's section
+on resets). It is built on the base that the family 23 machine of r23 and r24 rebuilds, whose figures are r17's, and
+its digest is the committed one now (``runs/r23_reset_crossing.rst``).
+
+The change adds 4 spare cells to release 1.2's 34 and routes 79 nets, none of them a clock net, on Metal2 and Metal3.
+Against its base, ``make eco-mask-diff`` finds Metal1, Via1, Metal2, Via2 and Metal3 changed (5 masks), and the LEF
+and pin order equal 1.1's. A chip that holds release 1.2's masks would take every mask of the head, since the two
+bases differ (r18 against the family 23 rebuild). The head is not released, and its fresh-clone run had not ended when
+these notes were written.
 
 Hand-off views
 --------------

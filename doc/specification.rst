@@ -274,10 +274,23 @@ Resets
 ------
 
 Each reset pin may be asserted and released at any time. Each is registered through a two-flop synchronizer of its own
-clock, for assertion as well as release, so the internal reset of a domain changes only at a clock edge and the
-flops that feed the other domain change in a way that timing analysis covers. The clock of a domain must run while its
-reset is low, for at least three cycles. Under ``test_mode`` the synchronizer is bypassed, and the internal reset
-follows the pin.
+clock, for assertion as well as release, so the internal reset of a domain changes only at a clock edge. The clock of a
+domain must run while its reset is low, for at least three cycles. Under ``test_mode`` the synchronizer is bypassed,
+and the internal reset follows the pin.
+
+Four flops are read by the other domain. The AXI slave reads ``u_regs.core_in_reset`` and ``u_regs.acknowledge``,
+which the core's internal reset sets and clears through their reset pins; the paths from the core reset synchronizer
+through those pins and the flops' outputs into the ``aclk`` domain are timed by the project's reset crossing check
+(``make reset-crossing``), which times the routed database with OpenSTA's clear-to-output arcs enabled, in both modes
+at the slow and fast corners, with the uncertainty between the clocks. Sign-off times recovery and removal at the
+reset pins but not these arcs. The register file reads ``u_axi.request`` and ``u_axi.axi_in_reset``, which take the
+AXI reset through their D inputs, at the first ``aclk`` edge after the slave's internal reset asserts, so every path
+from them into the ``clk`` domain starts at a clock-to-output arc that sign-off times. In the shift mode the crossings
+start at the reset pins, through the bypass, within the reset bound of half a ``clk`` period; the constraints declare
+the reset pins' hold false, so those paths have no hold check. Releases 1.0 to 1.2 cleared and set the slave's two
+flops through their reset pins as well, and there the AXI reset's path into ``u_regs.acknowledge_data`` misses setup
+at the slow corner by up to 0.503 ns (run r23). On the head's layout run r23 shows every crossing met: from the core
+reset into ``aclk``, setup +1.235 ns and hold +1.259 ns at worst over both corners, and no path from the AXI reset.
 
 A core reset (``rst_n``) clears the whole datapath: sample and block counts, taps, means, peaks, alarms, registers and
 the fill state of every SRAM, which then read as unwritten. An AXI reset (``aresetn``) clears only the slave. The

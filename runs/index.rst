@@ -243,3 +243,14 @@ cause and the fix for each.
      - 0
      - 808,595
      - 43,173
+   * - r23
+     - 8824707 to 11b9bcd, working checkout, AMD EPYC family 23
+     - base rebuilt with every recorded figure of r17; reset crossing check (-0.503 ns on 1.1's layout); ECO with the
+       AXI reset through D: SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check (``r23_reset_crossing.rst``)
+     - +0.064
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 808,582
+     - 43,172

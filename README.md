@@ -12,31 +12,33 @@ macro.
 
 ## Status
 
-The head is release 1.2, commit 3d8d8a9 (`git checkout 3d8d8a9`): release 1.1's design, rebuilt by `make`, with the
-alarm interrupts by direction applied as a metal-only ECO on the spare cells. Its release run r22, one
-`make signoff THREADS=8` in a fresh clone of 3d8d8a9, gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base
-and **SIGNOFF PASS mulgara-eco: 32 passed** on the changed database, and every own check of both passed
-(`runs/r21_release.rst`). The 1.2 figures below come from r22 (commit 3d8d8a9); r21, the same build made in two
-steps at b3e76e9, gave the same figures and the same final DEF. The commits after 3d8d8a9 hold records and documents
-only.
+The head is not a release: release 1.2's design with its AXI reset crossings mended, built by `make` as one
+metal-only ECO on the spare cells, on release 1.1's database as this machine kind rebuilds it. Its design is that of
+commit 11b9bcd; the commits after it hold records and documents only. The AXI slave's `request` and `axi_in_reset`,
+which the register file reads in the `clk` domain, now take the AXI reset through D, and `make reset-crossing` times
+every path from one domain's reset through a register's clear or set into the other domain. Its run r23, in the
+working checkout from an empty `build/`, gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base and
+**SIGNOFF PASS mulgara-eco: 32 passed** on the changed database, and every own check of both passed, the reset
+crossing check and its failing cases among them (section "After release 1.2" below, `runs/r23_reset_crossing.rst`).
+The head's figures below come from r23 at 11b9bcd. Its fresh-clone run r24 had not ended when this landed, so the
+head has no fresh-clone sign-off yet.
 
-Release 1.2 is metal-only against the base that `make` rebuilds here, r18, and not against r17, the released 1.1
-database whose masks a chip would hold. No machine available now rebuilds r17, and r17's database was not kept
-(`runs/r18_base_rebuild.rst`), so the committed digest that the ECO stage checks is r18's, and the stage stops on any
-other base. A chip that holds r17's masks cannot take 1.2 as a metal-only change: it would take every mask of r18 with
-the change, since r18 differs from r17 in its cells (43,173 against 43,172) and its routing. This stays open in
-`signoff/pending` as `base-r17`.
+Release 1.2 is commit 3d8d8a9 with run r22 (`git checkout 3d8d8a9`): the alarm interrupts by direction as a metal-only
+ECO on r18, release 1.1 as the AMD EPYC family 25 machines rebuild it. Release 1.1 is commit 396957c with run r17, and
+release 1.0 is commit 6a6f251 with run r09; all three stay signed off and buildable. The 1.2 figures below come from
+r22 (commit 3d8d8a9), the 1.1 figures from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the
+1.0 fast insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release
+1.1.
 
-Release 1.1 is commit 396957c with run r17, and release 1.0 is commit 6a6f251 with run r09; both stay signed off and
-buildable. The 1.1 figures below come from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except
-the 1.0 fast insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of
-release 1.1.
-
-Which machines rebuild r17: the one that made r16 and r17, and no machine available now. Every machine of the AMD EPYC
-kind tried (15 cores) gives r18 exactly, whatever its CPU set, checkout path and load, and the fresh clones of r21 and
-r22 gave it again. The figures of r18 that differ from r17 are the machine's: setup +0.035 ns against +0.063 ns, hold
-+0.096 ns against +0.094 ns, 20.609 mW against 20.608 mW, 43,173 cells against 43,172, and aclk's mean insertion -12 /
-+18 ps from 1.0's against -10 / +16 ps.
+Which base `make` builds depends on the machine kind. The AMD EPYC family 25 machines of r18 to r22 (model 1) rebuild
+release 1.1 as r18, whatever their CPU set, checkout path and load. The family 23 machine of r23 and r24 (model 49,
+also 15 cores) rebuilds it with every figure that r17 recorded: 722 route repair nets, setup +0.063 ns, hold +0.094 ns,
+20.608 mW, 43,172 cells, 808,582 um2, and insertion within +10 / -3 ps (`clk`) and -10 / +16 ps (`aclk`) of 1.0's
+(`runs/r23_reset_crossing.rst`). r17's database was not kept, so equal figures do not prove equal masks. The committed
+digest that the ECO stage checks is now this base's, so the head's ECO stage runs on family 23 machines and stops on
+family 25 ones, while commit 3d8d8a9's does the reverse. Release 1.2 itself is metal-only against r18 and not against
+r17, whose masks a chip taking 1.1 would hold; the head is metal-only against a base with r17's figures. This stays
+open in `signoff/pending` as `base-r17`.
 
 | target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r17, 396957c |
 |---|---|---|---|
@@ -70,6 +72,46 @@ The mean insertion delays are the clock report's (`make clock-report`) on the fi
 1.0 gave 1.091 ns (`clk`) and 1.021 ns (`aclk`) at the fast corner; those were timed with 0.786 of the nominal wire
 capacitance instead of 0.88, a fault of the flow's extraction that release 1.1 fixes (`runs/r15_fresh_clone.rst`).
 Sign-off's own clock arrivals give the same differences between the releases within 3 ps.
+
+## After release 1.2
+
+The head mends the reset-assertion crossings. `make reset-crossing` times, on a routed database with its extracted
+parasitics, every path from one domain's reset synchronizer through a register's clear or set pin into the other clock
+domain, with OpenSTA's clear-to-output arcs enabled, which sign-off and the flow leave off: in both modes, at the slow
+and fast corners, with the 0.3 ns between the clocks. It fails on a negative slack and on a search that finds no path
+where crossings are expected (`make test-reset-crossing`: a core reset delayed by a derate of 20 on its synchronizer,
+the arcs left off, and release 1.1's layout all fail it). On release 1.1's layout, and so on every release so far, the
+AXI reset's path through the clears of `u_axi.request` and `u_axi.axi_in_reset` into `u_regs.acknowledge_data` misses
+setup at the slow corner by up to 0.503 ns (r23, five bits); the core reset's crossings are met.
+
+The mend takes the AXI reset through D in those two flops (`eco/reset_crossing.patch`, applied by `make eco-source`
+after the alarm change), so their paths into the register file start at clock-to-output arcs that sign-off times. The
+ECO stage builds it with the alarm change in one metal-only ECO: `request`'s D through spare_80's inverters and NOR,
+`axi_in_reset` through spare_80's inverter and spare_79's, both reset pins on spare_80's tie cell. The reset crossing
+check runs on the head's database in the own checks of `make signoff`.
+
+The head's figures are r23's on 11b9bcd, in the working checkout; the 1.2 figures are r22's. The layers changed come
+from `make eco-mask-diff` against r23's base. A chip that holds release 1.2's masks takes the head as every mask, since
+the two bases differ; one that holds release 1.1's masks takes the five masks above if its base is the family 23
+rebuild, which cannot be shown for r17 (`base-r17`).
+
+| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r23, 11b9bcd |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS of both configurations | mulgara: 31 passed; mulgara-eco: 32 passed | mulgara: 31 passed; mulgara-eco: 32 passed |
+| reset-assertion crossings, both modes, slow and fast corners | timed, slack >= 0 | not timed by sign-off; the AXI reset misses by up to 0.503 ns (release 1.1's layout, r23) | `make reset-crossing`: core reset into `aclk` setup +1.235 ns and hold +1.259 ns worst; none from the AXI reset, which enters through D |
+| base | release 1.1 | r18 (family 25 rebuild) | family 23 rebuild, every recorded figure of r17 |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 (`frozen` 15 of 15) |
+| spare cells used | listed | 34 of 729 | 38 of 729: release 1.2's 34, spare_80's two inverters and NOR, spare_79's inverter |
+| nets rerouted | listed | 71, no clock net | 79: 76 changed nets and the same 3 held ones, no clock net, all on Metal2 and Metal3 |
+| layers changed | listed, with the mask count | Metal1, Via1, Metal2, Via2, Metal3: 5 masks | Metal1, Via1, Metal2, Via2, Metal3: 5 masks, against the family 23 base |
+| equivalence with the patched RTL | proved | proved (6 of 6) | proved (6 of 6), and the RTL check 7 of 7 |
+| setup, slow, func / shift | slack >= 0 | +0.036 / +16.511 ns | +0.064 / +16.504 ns |
+| hold, fast, func / shift | slack >= 0 | +0.096 / +0.096 ns | +0.095 / +0.095 ns |
+| power, typical corner | at most 21.7 mW | 20.611 mW | 20.609 mW |
+| mean insertion against 1.0, slow / fast | within 25 ps | clk +10 / -3 ps, aclk -9 / +19 ps | clk +11 / -3 ps, aclk -8 / +17 ps |
+| scan flush with the used spare flops | every chain | 8 of 8 | 8 of 8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| hand-off views | LEF and pin order as 1.1's | equal, 56 checks, models within 50 ps | equal, 56 checks, models within 50 ps |
 
 ## Release 1.2
 
@@ -159,7 +201,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerates the testbench cases in `tests/cases/` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks, then the release 1.2 ECO, its sign-off and its own checks |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks, then the ECO (release 1.2's change and the reset crossing mend), its sign-off and its own checks, the reset crossing check among them |
 | `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench, the extraction factor test and the reset-assertion crossing timing |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
 | `make reset-crossing` | times every path from one domain's reset synchronizer through a register's asynchronous clear or set into the other clock domain, with OpenSTA's clear and set arcs enabled, in both modes at both corners, and fails on a negative slack or a search without a path (`make test-reset-crossing` is its failing case) |
@@ -172,8 +214,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bank-census` | every register bank of 8 or more flops with its load enable and that enable's duty in the workload run |
 | `make check-spares` | checks that every spare cell is placed, tied, open and stitched (`make test-check-spares` is its failing case) |
 | `make spare-list` | writes every spare cell with its cluster and place |
-| `make eco-source` | copies the RTL, model, testbench and cases to `build/eco/src/` and applies the release 1.2 patch |
-| `make alarm-eco` | the release 1.2 metal-only ECO on a copy of the final database, after the digest check |
+| `make eco-source` | copies the RTL, model, testbench and cases to `build/eco/src/` and applies the release 1.2 patch, then the reset crossing patch |
+| `make alarm-eco` | the metal-only ECO on a copy of the final database, after the digest check: release 1.2's change and the reset crossing mend |
 | `make signoff-eco-run` | the ECO's GDS and views, the patched RTL's synthesis, and `signoff run signoff/mulgara_eco.toml` |
 | `make test-registers` | the register file's own testbench on the 1.2 RTL (`make test-registers-clear-wins` is its failing case) |
 | `make test-base-digest` | moves one instance of the base and passes when the digest check stops on it |
@@ -203,11 +245,18 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- Release 1.2 is a metal-only change of r18, release 1.1 as `make` rebuilds it here, and not of r17, whose masks a
-  chip taking 1.1 would hold. No machine available now rebuilds r17, r17's database was not kept, and the tool builds
-  used for r16 and r17 were not recorded, so the cause of the difference could not be pinned down and the committed
-  digest is r18's (`runs/r18_base_rebuild.rst`). For a chip with r17's masks, 1.2 means every mask again. This stays
-  open in `signoff/pending` as `base-r17`.
+- Release 1.2 is a metal-only change of r18, release 1.1 as the family 25 machines rebuild it, and not of r17, whose
+  masks a chip taking 1.1 would hold (`runs/r18_base_rebuild.rst`); for a chip with r17's masks, 1.2 means every mask
+  again. The head is built on the base that the family 23 machine of r23 and r24 rebuilds, which gives every recorded
+  figure of r17, but r17's database was not kept, so equality of the masks cannot be shown. What differs between the
+  two machine kinds was not found. This stays open in `signoff/pending` as `base-r17`.
+- The head's ECO stage stops at the digest check on a family 25 machine, since its base there is r18; release 1.2's
+  commit, 3d8d8a9, builds there, and not on a family 23 machine.
+- Releases 1.0, 1.1 and 1.2 miss the AXI reset's crossings into `u_regs.acknowledge_data` at the slow corner, by up
+  to 0.503 ns (r23 on release 1.1's layout). A chip that keeps one of them has that miss, on data that the slave
+  drops with the transfer; the head mends it. The crossings of the core reset are met in every release (r23).
+- The reset crossing check leaves the shift mode's hold unchecked, since there the crossings start at the reset pins,
+  whose hold the constraints declare false (the tester holds both resets high while it shifts).
 - The ECO stage reroutes a held net on which the router leaves a marker, up to three attempts, each from the base
   again (three signal nets in r20 to r22). A marker on a clock net, or on a net with wires from Via3 up, stops the
   stage instead, and would need another spare or mapping.
