@@ -122,6 +122,9 @@ The ECO's sign-off and own checks ran with ``THREADS=6`` beside r24, and the mas
 
 The picture (``make eco-image``) shows the 79 routed nets over the final layout: Metal2 red, Metal3 blue.
 
+CI (``.ci/run`` with an empty ``HOME``) passed from a fresh clone of 8cf3da1: 10 passed, 0 failed, the lock, design,
+bench, coverage and mutant checks of the patched sources among them.
+
 r24
 ---
 
