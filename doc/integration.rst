@@ -219,8 +219,7 @@ its digest is the committed one now (``runs/r23_reset_crossing.rst``).
 The change adds 4 spare cells to release 1.2's 34 and routes 79 nets, none of them a clock net, on Metal2 and Metal3.
 Against its base, ``make eco-mask-diff`` finds Metal1, Via1, Metal2, Via2 and Metal3 changed (5 masks), and the LEF
 and pin order equal 1.1's. A chip that holds release 1.2's masks would take every mask of the head, since the two
-bases differ (r18 against the family 23 rebuild). The head is not released, and its fresh-clone run had not ended when
-these notes were written.
+bases differ (r18 against the family 23 rebuild). The head is not released; its fresh-clone run is r24.
 
 Hand-off views
 --------------

@@ -188,6 +188,17 @@ cause and the fix for each.
      - 0
      - 808,582
      - 43,172
+   * - r24
+     - d374171 then 11b9bcd, fresh clone
+     - one ``make signoff``: SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check, figures and ECO DEF
+       equal to r23's (``r23_reset_crossing.rst``)
+     - +0.064
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 808,582
+     - 43,172
    * - r18
      - afd7c7d, release 1.1 rebuilt on the AMD EPYC kind
      - GDS, views and sign-off of 1.1's configuration: SIGNOFF PASS (31 passed); differs from r17 from the detailed
@@ -247,6 +258,17 @@ cause and the fix for each.
      - 8824707 to 11b9bcd, working checkout, AMD EPYC family 23
      - base rebuilt with every recorded figure of r17; reset crossing check (-0.503 ns on 1.1's layout); ECO with the
        AXI reset through D: SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check (``r23_reset_crossing.rst``)
+     - +0.064
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 808,582
+     - 43,172
+   * - r24
+     - d374171 then 11b9bcd, fresh clone
+     - one ``make signoff``: SIGNOFF PASS mulgara (31) and mulgara-eco (32), every own check, figures and ECO DEF
+       equal to r23's (``r23_reset_crossing.rst``)
      - +0.064
      - 0
      - +0.095

@@ -128,5 +128,12 @@ bench, coverage and mutant checks of the patched sources among them.
 r24
 ---
 
-r24 rebuilt the base in its fresh clone beside r23's last steps and had not ended when this record landed, which
-was before the end of the session, so it gives no figure here. The head therefore has no fresh-clone sign-off yet.
+The fresh clone rebuilt the base to the committed digest (722 route repair nets, 43,172 cells, setup +0.063 ns, hold
++0.094 ns), and the ECO stage routed clean in its second attempt, as in r23. Its ECO's final DEF is byte for byte
+r23's, and every figure of its two sign-off reports equals r23's::
+
+    SIGNOFF PASS mulgara: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS mulgara-eco: 32 passed; not applicable: levels, faults
+
+Every own check of both passed (``make signoff`` exited 0), the reset crossing check on the ECO's database and its
+failing cases among them. The run took 3 h 14 min, beside r23's last steps and CI on the same 15 cores.

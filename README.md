@@ -16,12 +16,12 @@ The head is not a release: release 1.2's design with its AXI reset crossings men
 metal-only ECO on the spare cells, on release 1.1's database as this machine kind rebuilds it. Its design is that of
 commit 11b9bcd; the commits after it hold records and documents only. The AXI slave's `request` and `axi_in_reset`,
 which the register file reads in the `clk` domain, now take the AXI reset through D, and `make reset-crossing` times
-every path from one domain's reset through a register's clear or set into the other domain. Its run r23, in the
-working checkout from an empty `build/`, gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base and
-**SIGNOFF PASS mulgara-eco: 32 passed** on the changed database, and every own check of both passed, the reset
-crossing check and its failing cases among them (section "After release 1.2" below, `runs/r23_reset_crossing.rst`).
-The head's figures below come from r23 at 11b9bcd. Its fresh-clone run r24 had not ended when this landed, so the
-head has no fresh-clone sign-off yet.
+every path from one domain's reset through a register's clear or set into the other domain. Its run r24, one
+`make signoff THREADS=8` in a fresh clone (of d374171, moved to 11b9bcd by `git pull` before any stage read a changed
+file), gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base and **SIGNOFF PASS mulgara-eco: 32 passed** on the
+changed database, and every own check of both passed, the reset crossing check and its failing cases among them
+(section "After release 1.2" below, `runs/r23_reset_crossing.rst`). r23, the same build in the working checkout, gave
+the same sign-off figures and the same final DEF; the head's figures below come from r24 and r23 at 11b9bcd.
 
 Release 1.2 is commit 3d8d8a9 with run r22 (`git checkout 3d8d8a9`): the alarm interrupts by direction as a metal-only
 ECO on r18, release 1.1 as the AMD EPYC family 25 machines rebuild it. Release 1.1 is commit 396957c with run r17, and
@@ -90,12 +90,12 @@ ECO stage builds it with the alarm change in one metal-only ECO: `request`'s D t
 `axi_in_reset` through spare_80's inverter and spare_79's, both reset pins on spare_80's tie cell. The reset crossing
 check runs on the head's database in the own checks of `make signoff`.
 
-The head's figures are r23's on 11b9bcd, in the working checkout; the 1.2 figures are r22's. The layers changed come
+The head's figures are r24's on 11b9bcd, equal to r23's in the working checkout; the 1.2 figures are r22's. The layers changed come
 from `make eco-mask-diff` against r23's base. A chip that holds release 1.2's masks takes the head as every mask, since
 the two bases differ; one that holds release 1.1's masks takes the five masks above if its base is the family 23
 rebuild, which cannot be shown for r17 (`base-r17`).
 
-| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r23, 11b9bcd |
+| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r24 and r23, 11b9bcd |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS of both configurations | mulgara: 31 passed; mulgara-eco: 32 passed | mulgara: 31 passed; mulgara-eco: 32 passed |
 | reset-assertion crossings, both modes, slow and fast corners | timed, slack >= 0 | not timed by sign-off; the AXI reset misses by up to 0.503 ns (release 1.1's layout, r23) | `make reset-crossing`: core reset into `aclk` setup +1.235 ns and hold +1.259 ns worst; none from the AXI reset, which enters through D |
