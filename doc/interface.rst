@@ -83,9 +83,11 @@ OKAY. Only the bytes with their strobe set are written. A register write takes e
 B answer is given, so a read that follows the answer sees it.
 
 A write takes effect at the second ``clk`` edge after its AW/W handshake. A read returns the register as it stands after
-the first ``clk`` edge after its AR handshake. ``bvalid`` or ``rvalid`` rises at the second ``aclk`` edge after the
-handshake. A profile read takes four ``clk`` cycles more, and up to 40 more while the reduction network writes that
-SRAM. A request behind a profile read that an AXI reset abandoned can also take up to 40 ``clk`` cycles more.
+the first ``clk`` edge after its AR handshake. While the core is out of reset, ``bvalid`` or ``rvalid`` rises at the
+second ``aclk`` edge after the handshake. An aligned profile read while ``STATUS.PROF_VALID`` is 1 takes four ``clk``
+cycles more, and up to 40 more while the reduction network writes that SRAM. A request behind a profile read that an
+AXI reset abandoned can also take up to 40 ``clk`` cycles more. The section "Resets" gives the answer to a request that
+a core reset catches.
 
 Register map
 ------------
@@ -248,10 +250,14 @@ Conflicts and their outcome
 ========================================  ============================================================================
 case                                      outcome
 ========================================  ============================================================================
-AXI profile read while the reduction      The read waits until the SRAM is free, at most 40 ``clk`` cycles, and then
-network writes that SRAM                  returns the word as it stands after the write burst.
+aligned AXI profile read while            The read waits until the SRAM is free, at most 40 ``clk`` cycles, and then
+``STATUS.PROF_VALID`` is 1 and the        returns the word as it stands after the write burst.
+reduction network writes that SRAM
 profile read in the same run as a write   The word returned is the one in the SRAM at the read, from the current run
-to the same lag                           if its pass has written it, otherwise from the previous complete run.
+to the same lag, while                    if its pass has written it, otherwise from the previous complete run.
+``STATUS.PROF_VALID`` is 1
+profile read while ``STATUS.PROF_VALID``  Zero, answered as a register read, whether or not the reduction network
+is 0                                      writes that SRAM meanwhile; the SRAM is not read.
 HOLD written during a run                 The run goes on with the value captured at its start. The new value applies
                                           from the next run.
 any parameter written during a run        ``ADAPT``, ``MIN_LAG``, ``MU``, ``KEEP``, ``ALARM_RAW``, ``ALARM_RES`` and
@@ -290,8 +296,9 @@ case                                      outcome
                                           ``IRQ_ENABLE`` read 0 in every bit, ``ALARM_FALL`` included, and ``irq``
                                           is low.
 ``rst_n`` asserted while a request is     A request whose acknowledge the slave has not yet seen is answered with
-in the register file                      SLVERR, with read data zero. A write among them may or may not have been
-                                          performed, and the core reset clears its effect either way.
+in the register file                      SLVERR, with read data zero. It is answered at the first ``aclk`` edge after
+                                          the core's internal reset asserts. A write among them may or may not have
+                                          been performed, and the core reset clears its effect either way.
 ``rst_n`` asserted while a read waits     As above: SLVERR and zero, and the slave is free for the next transfer after
 for a profile SRAM                        the core's reset releases.
 ``rst_n`` released                        The core starts from sample 0 and block 0. A transfer that the master

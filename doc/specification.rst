@@ -215,8 +215,9 @@ Lag 0 only ever gives the power, because the signal's own correlation dominates 
 **Profile writes.** Each profile word leaves the reduction stage in the cycle after its lag, and is written to
 ``u_prof_raw`` or ``u_prof_res`` at address k. When the hold
 value captured at the run's start is 1, the writes of the whole run are skipped. Profile done is raised when the last
-word of the run's residual path has been written, or would have been. A profile read from the AXI side waits while
-the reduction network writes that SRAM.
+word of the run's residual path has been written, or would have been. An aligned profile read from the AXI side
+waits while the reduction network writes that SRAM. Until the first complete profile after a core reset
+(``STATUS.PROF_VALID`` 0), the register file answers every profile read with zero without reading the SRAM.
 
 Tap and alarm control
 ---------------------
