@@ -1,11 +1,12 @@
 # Release 1.2 metal-only ECO
 
 # The change is made on a copy of release 1.1's final database, in a folder of its own, and signed off by its own
-# configuration. The base must equal the committed digest of release 1.1's database before anything is edited.
+# configuration. Before anything is edited, the base must equal one of the committed digests of release 1.1's database,
+# one for each machine kind's rebuild: r18 (AMD EPYC family 25) and r23 (family 23).
 ECO_OUT = build/eco/mulgara
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_REPORTS = $(ECO_OUT)/reports
-export ECO_BASE_DIGEST ?= eco/base_1_1.digest
+export ECO_BASE_DIGESTS ?= eco/base_1_1_r18.digest eco/base_1_1_r23.digest
 # Attempts at routing, each taking in the held nets that blocked the last one
 export ALARM_ECO_ROUTE_ROUNDS = 3
 ALARM_ECO_DB = $(ECO_OUT)/6_final.odb
@@ -17,7 +18,7 @@ ECO_SYNTH_OUT = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_OUT)/1_synth.v
 ECO_SIGNOFF = signoff run signoff/mulgara_eco.toml -j $(THREADS)
 ALARM_ECO_SETTINGS = FLOW_SDC GRT_LAYER_ADJUSTMENTS RCX_RULES RCX_CAP_FACTOR_SLOW RCX_CAP_FACTOR_FAST FILL_CELLS \
-    ROUTE_INSERTION_TARGETS ECO_BASE_DIGEST ALARM_ECO_ROUTE_ROUNDS
+    ROUTE_INSERTION_TARGETS ECO_BASE_DIGESTS ALARM_ECO_ROUTE_ROUNDS
 
 .PHONY: eco-base-digest alarm-eco eco-gds eco-views eco-synth signoff-eco signoff-eco-run test-base-digest
 $(ECO_OUT)/%: SHELL := /bin/bash
@@ -25,17 +26,19 @@ $(ECO_VIEWS_DIR)/%: SHELL := /bin/bash
 eco-base-digest test-base-digest: SHELL := /bin/bash
 
 # Digest of the base
-# Run once on release 1.1's final database to write the committed digest.
+# Run on release 1.1's final database as a machine kind rebuilds it, to write a committed digest named for its run:
+# make eco-base-digest BASE_DIGEST_OUT=eco/base_1_1_rNN.digest
 eco-base-digest: $(FINAL_DB)
-	BASE_DIGEST_DB=$(FINAL_DB) BASE_DIGEST_OUT=$(ECO_BASE_DIGEST) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/base_digest.tcl
+	test -n "$(BASE_DIGEST_OUT)"
+	BASE_DIGEST_DB=$(FINAL_DB) BASE_DIGEST_OUT=$(BASE_DIGEST_OUT) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/base_digest.tcl
 
-# The digest check must stop on a base with one instance moved
+# The digest check must pass the base as built and stop, naming the instance, on the base with one instance moved
 test-base-digest: $(FINAL_DB)
-	bash tests/eco/moved_base.sh $(FINAL_DB) $(ECO_BASE_DIGEST) build/eco-moved-base
+	bash tests/eco/moved_base.sh $(FINAL_DB) "$(ECO_BASE_DIGESTS)" build/eco-moved-base
 
 # The change on a copy of the base
 $(ECO_OUT)/alarm_eco.stamp: $(FINAL_DB) flow-stamps
-	$(call flow_stamp,$(FINAL_DB) $(ECO_BASE_DIGEST) $(FLOW_SCRIPTS)/alarm_eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl \
+	$(call flow_stamp,$(FINAL_DB) $(ECO_BASE_DIGESTS) $(FLOW_SCRIPTS)/alarm_eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl \
 	    $(FLOW_SCRIPTS)/base_digest.tcl $(ROUTE_UTIL) $(FLOW_CONSTRAINTS),$(ALARM_ECO_SETTINGS))
 
 # Each attempt starts from the base again, and routes the held nets that blocked the attempts before it too.

@@ -32,6 +32,8 @@ test-tap-update-mutant:
 	@mkdir -p $(TAP_UPDATE_MUTANT_DIR)/rtl
 	cp rtl/*.sv rtl/*.svh $(TAP_UPDATE_MUTANT_DIR)/rtl/
 	python3 tests/tap_update/mutate.py rtl/mulgara_tap_update.sv $(TAP_UPDATE_MUTANT_DIR)/rtl/mulgara_tap_update.sv
+	@echo "test-tap-update-mutant: the bench runs on a mutant of the tap update, so the FAIL lines and the failed count" \
+	    "below are the expected outcome"
 	$(call tap_update_run,$(TAP_UPDATE_MUTANT_DIR)/rtl,$(TAP_UPDATE_MUTANT_DIR)) || true
 	@tail -n 1 $(TAP_UPDATE_MUTANT_DIR)/tap_update.log | grep -Eq '$(TAP_UPDATE_SUMMARY) [1-9][0-9]* failed$$' \
 	    || { echo "test-tap-update-mutant: FAIL, the mutant survived or the run did not complete"; exit 1; }

@@ -25,9 +25,8 @@ proc base_digest_lines {block} {
     return $lines
 }
 
-# Compare a block with a committed digest
-# Stops at the first line that differs, naming the instance or fill row.
-proc base_digest_check {block digest_file label} {
+# Read a committed digest, without its comment lines
+proc base_digest_read {digest_file} {
     set channel [open $digest_file]
     set committed {}
     foreach line [split [read $channel] "\n"] {
@@ -36,23 +35,47 @@ proc base_digest_check {block digest_file label} {
         }
     }
     close $channel
-    set built [base_digest_lines $block]
-    puts "$label: [llength $built] digest lines built, [llength $committed] committed in $digest_file"
+    return $committed
+}
+
+# First difference between built and committed digest lines, or an empty string where they are equal
+proc base_digest_difference {built committed} {
     set count [expr {min([llength $built], [llength $committed])}]
     for {set index 0} {$index < $count} {incr index} {
         set have [lindex $built $index]
         set want [lindex $committed $index]
         if {$have ne $want} {
-            error "$label: the base differs from the digest at line [expr {$index + 1}]: built '$have',\
-                digest '$want'"
+            return "differs at line [expr {$index + 1}]: built '$have', digest '$want'"
         }
     }
     if {[llength $built] != [llength $committed]} {
         set extra [lindex [expr {[llength $built] > $count ? $built : $committed}] $count]
-        error "$label: the base has [llength $built] digest lines and the digest [llength $committed], first\
-            unmatched '$extra'"
+        return "has [llength $built] digest lines and the digest [llength $committed], first unmatched '$extra'"
     }
-    puts "$label: the base matches the digest, [llength $committed] lines"
+    return ""
+}
+
+# Compare a block with the committed digests of the known rebuilds of the base
+# Returns the digest that the block equals. Where it equals none, stops and names, for each digest, the first line
+# that differs, which names the instance or fill row.
+proc base_digest_check {block digest_files label} {
+    if {[llength $digest_files] == 0} {
+        error "$label: no digest given"
+    }
+    set built [base_digest_lines $block]
+    set differences {}
+    foreach digest_file $digest_files {
+        set committed [base_digest_read $digest_file]
+        puts "$label: [llength $built] digest lines built, [llength $committed] committed in $digest_file"
+        set difference [base_digest_difference $built $committed]
+        if {$difference eq ""} {
+            puts "$label: the base matches $digest_file, [llength $committed] lines"
+            return $digest_file
+        }
+        puts "$label: against $digest_file the base $difference"
+        lappend differences "against $digest_file the base $difference"
+    }
+    error "$label: the base matches none of the [llength $digest_files] digests; [join $differences {; }]"
 }
 
 # Write the digest when run as a stage of its own

@@ -589,6 +589,8 @@ def main():
     failed = 0
     for case in spec["negatives"]:
         name = f"{arguments.proof}_{case['name']}"
+        print(f"mutant proof {name}: a negative case, which changes an output, so the proof must fail on it; "
+              "the solver's 'failed' lines below are the expected outcome")
         verdict = run_case(arguments.proof, spec, case, name, arguments.work, True, arguments.timeout)
         if verdict == "FAIL":
             print(f"mutant proof {name}: pass, the proof found the change")
