@@ -64,7 +64,8 @@ ci-early: $(GPL_DB)
 # Release 1.1's database is built and signed off first, and the release 1.2 ECO is made on it and signed off by its
 # own configuration. The own checks run whatever the command's verdict, and the target fails if any step failed.
 signoff: views
-	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	status=0; $(MAKE) --no-print-directory tool-fingerprint || status=1; \
+	    $(MAKE) --no-print-directory signoff-run || status=1; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	    $(MAKE) --no-print-directory -k eco-own-checks || status=1; exit $$status

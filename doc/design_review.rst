@@ -268,12 +268,13 @@ same way, on the requirements, the plan and the released project.
      - medium
      - 1.1's RTL, testbench, cases and scripts stay in place, the 1.2 change is the patch in ``eco/``, and the ECO
        stage compares the base with a committed digest of every instance's master, place and orientation, fill
-       included, before it edits anything. The family 25 machines' rebuild, r18, differed from r17 from the detailed
-       route on, and release 1.2 is built on it, so 1.2 is not released as a change to r17's masks. The family 23
-       machine of r23 rebuilds every recorded figure of r17, and the committed digest is now that base's.
-     - ``make test-base-digest`` (a moved instance stops the stage, naming it), ``runs/r18_base_rebuild.rst``, the
-       release run ``runs/r21_release.rst``, whose fresh clone rebuilt r18 to the digest then, and
-       ``runs/r23_reset_crossing.rst``; equality with r17's masks cannot be shown, which stays open
+       included, before it edits anything. The rebuild of r18 to r22, r18, differed from r17 from the detailed route
+       on, and release 1.2 is built on it, so 1.2 is not released as a change to r17's masks. The rebuild of r23 to
+       r25 gives every recorded figure of r17. The digests of both bases are committed, and the base must match one.
+     - ``make test-base-digest`` (the base as built matches a digest, and a moved instance stops the stage, naming
+       it against that digest), ``runs/r18_base_rebuild.rst``, the release run ``runs/r21_release.rst``, whose fresh
+       clone rebuilt r18 to its digest, ``runs/r23_reset_crossing.rst`` and ``runs/r25_two_bases.rst``; equality
+       with r17's masks cannot be shown, which stays open
    * - E4
      - The top-level testbench cannot place a W1C write in the cycle of an event, so "an event in the cycle of a
        clear wins" is untested for bits 0 to 3.

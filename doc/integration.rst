@@ -213,13 +213,15 @@ After release 1.2: reset crossings
 
 The head, which is not a release, adds to the same ECO the AXI slave's ``request`` and ``axi_in_reset`` taking the
 AXI reset through D, so that the register file sees them change only at an ``aclk`` edge (the specification's section
-on resets). It is built on the base that the family 23 machine of r23 and r24 rebuilds, whose figures are r17's, and
-its digest is the committed one now (``runs/r23_reset_crossing.rst``).
+on resets). The ECO stage makes it on either known rebuild of release 1.1, r18 or r23's base, whose figures are
+r17's, after matching the base with the committed digest of one of them. It has been built and signed off on r23's
+base only, in runs r23, r24 and r25 (``runs/r23_reset_crossing.rst``, ``runs/r25_two_bases.rst``); on r18 it has
+not been run.
 
 The change adds 4 spare cells to release 1.2's 34 and routes 79 nets, none of them a clock net, on Metal2 and Metal3.
 Against its base, ``make eco-mask-diff`` finds Metal1, Via1, Metal2, Via2 and Metal3 changed (5 masks), and the LEF
 and pin order equal 1.1's. A chip that holds release 1.2's masks would take every mask of the head, since the two
-bases differ (r18 against the family 23 rebuild). The head is not released; its fresh-clone run is r24.
+bases differ (r18 against r23's base). The head is not released; its fresh-clone runs are r24 and r25.
 
 Hand-off views
 --------------

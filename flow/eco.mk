@@ -32,6 +32,14 @@ eco-base-digest: $(FINAL_DB)
 	test -n "$(BASE_DIGEST_OUT)"
 	BASE_DIGEST_DB=$(FINAL_DB) BASE_DIGEST_OUT=$(BASE_DIGEST_OUT) $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/base_digest.tcl
 
+# Fingerprint of the tools and kit files, written first by make signoff, to compare machines that rebuild different bases
+TOOL_FINGERPRINT = build/tool_fingerprint.txt
+
+.PHONY: tool-fingerprint
+tool-fingerprint:
+	@mkdir -p $(dir $(TOOL_FINGERPRINT))
+	bash scripts/tool_fingerprint.sh $(TOOL_FINGERPRINT) $(PLATFORM_DIR) $(SRAM_DIR)
+
 # The digest check must pass the base as built and stop, naming the instance, on the base with one instance moved
 test-base-digest: $(FINAL_DB)
 	bash tests/eco/moved_base.sh $(FINAL_DB) "$(ECO_BASE_DIGESTS)" build/eco-moved-base

@@ -12,33 +12,43 @@ macro.
 
 ## Status
 
-The head is not a release: release 1.2's design with its AXI reset crossings mended, built by `make` as one
-metal-only ECO on the spare cells, on release 1.1's database as this machine kind rebuilds it. Its design is that of
-commit 11b9bcd; the commits after it hold records and documents only. The AXI slave's `request` and `axi_in_reset`,
-which the register file reads in the `clk` domain, now take the AXI reset through D, and `make reset-crossing` times
-every path from one domain's reset through a register's clear or set into the other domain. Its run r24, one
-`make signoff THREADS=8` in a fresh clone (of d374171, moved to 11b9bcd by `git pull` before any stage read a changed
-file), gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base and **SIGNOFF PASS mulgara-eco: 32 passed** on the
-changed database, and every own check of both passed, the reset crossing check and its failing cases among them
-(section "After release 1.2" below, `runs/r23_reset_crossing.rst`). r23, the same build in the working checkout, gave
-the same sign-off figures and the same final DEF; the head's figures below come from r24 and r23 at 11b9bcd.
+The head is not a release: release 1.2's design with its AXI reset crossings mended, built by `make` as one metal-only
+ECO on the spare cells, on release 1.1's database as the build machine rebuilds it. Its design is that of commit
+11b9bcd; the commits after it let the ECO stage take either known rebuild of release 1.1 (below), write a fingerprint
+of the tools, make the failing-input tests say that the failures in their output are expected, and hold records and
+documents. The AXI slave's `request` and `axi_in_reset`, which the register file reads in the `clk` domain, now take
+the AXI reset through D, and `make reset-crossing` times every path from one domain's reset through a register's clear
+or set into the other domain. Its run r24, one `make signoff THREADS=8` in a fresh clone (of d374171, moved to 11b9bcd
+by `git pull` before any stage read a changed file), gave **SIGNOFF PASS mulgara: 31 passed** on the rebuilt base and
+**SIGNOFF PASS mulgara-eco: 32 passed** on the changed database, and every own check of both passed, the reset
+crossing check and its failing cases among them (section "After release 1.2" below, `runs/r23_reset_crossing.rst`).
+r23, the same build in the working checkout, gave the same sign-off figures and the same final DEF. r25, one `make
+signoff THREADS=8` in a fresh clone of 99aff1e on another machine, gave the same two verdicts and figures, exited 0,
+and drew the same ECO picture byte for byte (`runs/r25_two_bases.rst`); the head's figures below come from r24 and r23
+at 11b9bcd and r25 at 99aff1e.
 
 Release 1.2 is commit 3d8d8a9 with run r22 (`git checkout 3d8d8a9`): the alarm interrupts by direction as a metal-only
-ECO on r18, release 1.1 as the AMD EPYC family 25 machines rebuild it. Release 1.1 is commit 396957c with run r17, and
+ECO on r18, release 1.1 as the machines of r18 to r22 rebuilt it. Release 1.1 is commit 396957c with run r17, and
 release 1.0 is commit 6a6f251 with run r09; all three stay signed off and buildable. The 1.2 figures below come from
 r22 (commit 3d8d8a9), the 1.1 figures from r17 (commit 396957c), the 1.0 figures from r09 (commit 6a6f251), except the
 1.0 fast insertion delays, which come from r09's database rebuilt from 6a6f251 and extracted with the fix of release
 1.1.
 
-Which base `make` builds depends on the machine kind. The AMD EPYC family 25 machines of r18 to r22 (model 1) rebuild
-release 1.1 as r18, whatever their CPU set, checkout path and load. The family 23 machine of r23 and r24 (model 49,
-also 15 cores) rebuilds it with every figure that r17 recorded: 722 route repair nets, setup +0.063 ns, hold +0.094 ns,
-20.608 mW, 43,172 cells, 808,582 um2, and insertion within +10 / -3 ps (`clk`) and -10 / +16 ps (`aclk`) of 1.0's
-(`runs/r23_reset_crossing.rst`). r17's database was not kept, so equal figures do not prove equal masks. The committed
-digest that the ECO stage checks is now this base's, so the head's ECO stage runs on family 23 machines and stops on
-family 25 ones, while commit 3d8d8a9's does the reverse. Release 1.2 itself is metal-only against r18 and not against
-r17, whose masks a chip taking 1.1 would hold; the head is metal-only against a base with r17's figures. This stays
-open in `signoff/pending` as `base-r17`.
+Which base `make` builds depends on the machine, for a cause that was not found, and not on its CPU family alone. Two
+rebuilds of release 1.1 are known. The AMD EPYC family 25 machines of r18 to r22 (model 1) rebuilt it as r18, whatever
+their CPU set, checkout path and load. The family 23 machine of r23 and r24 (model 49) and the family 25 machine of r25
+(model 1) rebuilt it as one other base, r23's, with every figure that r17 recorded: 722 route repair nets, setup
++0.063 ns, hold +0.094 ns, 20.608 mW, 43,172 cells, 808,582 um2, and insertion within +10 / -3 ps (`clk`) and
+-10 / +16 ps (`aclk`) of 1.0's (`runs/r23_reset_crossing.rst`, `runs/r25_two_bases.rst`). r17's database was not
+kept, so equal figures do not prove equal masks. The ECO stage checks its base against both committed digests,
+`eco/base_1_1_r18.digest` and `eco/base_1_1_r23.digest`, makes the change on the one that it matches, and stops on a
+base that matches neither. The head's ECO has been built and signed off on r23's base only; no machine that this
+project had in r25 rebuilds r18, so on r18 it has not been run. Release 1.2's commit, 3d8d8a9, checks r18's digest
+alone, so it builds only where r18 is rebuilt. `make signoff` first writes `build/tool_fingerprint.txt`, the sha256 of
+the tool binaries, OpenROAD's shared libraries and the kit's platform and SRAM files, so that a machine that rebuilds
+r18 can be compared with r25's (`runs/r25_two_bases.rst`). Release 1.2 itself is metal-only against r18 and not
+against r17, whose masks a chip taking 1.1 would hold; the head on r23's base is metal-only against a base with r17's
+figures. This stays open in `signoff/pending` as `base-r17`.
 
 | target (specification) | limit | 1.0: r09, 6a6f251 | 1.1: r17, 396957c |
 |---|---|---|---|
@@ -90,20 +100,21 @@ ECO stage builds it with the alarm change in one metal-only ECO: `request`'s D t
 `axi_in_reset` through spare_80's inverter and spare_79's, both reset pins on spare_80's tie cell. The reset crossing
 check runs on the head's database in the own checks of `make signoff`.
 
-The head's figures are r24's on 11b9bcd, equal to r23's in the working checkout; the 1.2 figures are r22's. The layers changed come
-from `make eco-mask-diff` against r23's base. A chip that holds release 1.2's masks takes the head as every mask, since
-the two bases differ; one that holds release 1.1's masks takes the five masks above if its base is the family 23
-rebuild, which cannot be shown for r17 (`base-r17`).
+The head's figures are r24's on 11b9bcd, equal to r23's in the working checkout and r25's at 99aff1e; the 1.2 figures
+are r22's. The layers changed come from `make eco-mask-diff` against r23's base. A chip that holds release 1.2's masks
+takes the head built on r23's base as every mask, since the two bases differ; one that holds release 1.1's masks takes
+the five masks above if its base is r23's, which cannot be shown for r17 (`base-r17`). The head built on r18 would be
+a metal-only change of release 1.2's base, but it has not been built (section "Open items and known weaknesses").
 
-| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r24 and r23, 11b9bcd |
+| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r24 and r23 at 11b9bcd, r25 at 99aff1e |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS of both configurations | mulgara: 31 passed; mulgara-eco: 32 passed | mulgara: 31 passed; mulgara-eco: 32 passed |
 | reset-assertion crossings, both modes, slow and fast corners | timed, slack >= 0 | not timed by sign-off; the AXI reset misses by up to 0.503 ns (release 1.1's layout, r23) | `make reset-crossing`: core reset into `aclk` setup +1.235 ns and hold +1.259 ns worst; none from the AXI reset, which enters through D |
-| base | release 1.1 | r18 (family 25 rebuild) | family 23 rebuild, every recorded figure of r17 |
+| base | release 1.1 | r18 (rebuild of r18 to r22) | r23's base (rebuild of r23 to r25), every recorded figure of r17 |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 (`frozen` 15 of 15) |
 | spare cells used | listed | 34 of 729 | 38 of 729: release 1.2's 34, spare_80's two inverters and NOR, spare_79's inverter |
 | nets rerouted | listed | 71, no clock net | 79: 76 changed nets and the same 3 held ones, no clock net, all on Metal2 and Metal3 |
-| layers changed | listed, with the mask count | Metal1, Via1, Metal2, Via2, Metal3: 5 masks | Metal1, Via1, Metal2, Via2, Metal3: 5 masks, against the family 23 base |
+| layers changed | listed, with the mask count | Metal1, Via1, Metal2, Via2, Metal3: 5 masks | Metal1, Via1, Metal2, Via2, Metal3: 5 masks, against r23's base |
 | equivalence with the patched RTL | proved | proved (6 of 6) | proved (6 of 6), and the RTL check 7 of 7 |
 | setup, slow, func / shift | slack >= 0 | +0.036 / +16.511 ns | +0.064 / +16.504 ns |
 | hold, fast, func / shift | slack >= 0 | +0.096 / +0.096 ns | +0.095 / +0.095 ns |
@@ -121,8 +132,9 @@ of 1.1 against 1.2). The change sets `IRQ_STATUS.ALARM` on a rise of either alar
 (`doc/interface.rst`, the specification's section on alarm interrupts by direction). Release 1.1's RTL, model,
 testbench, cases and flow stay in place, so that `make` still builds 1.1's design. The RTL, model, testbench and case
 change is `eco/alarm_direction.patch`, which `make eco-source` applies to a copy in `build/eco/src/`.
-`make alarm-eco` checks the built 1.1 database against `eco/base_1_1.digest`, connects 34 spare cells and routes the
-changed nets again on Metal2 and Metal3, with every other net held in place, its patch rectangles included.
+At 3d8d8a9, `make alarm-eco` checks the built 1.1 database against `eco/base_1_1.digest` (r18's digest, which the
+head holds as `eco/base_1_1_r18.digest`), connects 34 spare cells and routes the changed nets again on Metal2 and
+Metal3, with every other net held in place, its patch rectangles included.
 `signoff/mulgara_eco.toml` signs it off with the same locked limits, a `[frozen]` table on the 1.1 database and the
 patched design.
 
@@ -201,7 +213,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cases` | regenerates the testbench cases in `tests/cases/` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mulgara/` |
 | `make` | every stage to GDS and the hand-off views in `build/views/` |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mulgara.toml` and the project's own checks, then the ECO (release 1.2's change and the reset crossing mend), its sign-off and its own checks, the reset crossing check among them |
+| `make signoff` | everything from a clean checkout, the tool fingerprint, then `signoff run signoff/mulgara.toml` and the project's own checks, then the ECO (release 1.2's change and the reset crossing mend), its sign-off and its own checks, the reset crossing check among them |
 | `make own-checks` | the own checks on the built layout, each with its failing case: floorplan and utilization, scan flush of every chain, clock report, grid current density, four-state reset check, the views check, the timing model correlation, the mutant proofs, the tap update testbench, the extraction factor test and the reset-assertion crossing timing |
 | `make check-views` | reads every hand-off view and fails on a port, pin, size, layer, arc or path mismatch |
 | `make reset-crossing` | times every path from one domain's reset synchronizer through a register's asynchronous clear or set into the other clock domain, with OpenSTA's clear and set arcs enabled, in both modes at both corners, and fails on a negative slack or a search without a path (`make test-reset-crossing` is its failing case) |
@@ -215,10 +227,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-spares` | checks that every spare cell is placed, tied, open and stitched (`make test-check-spares` is its failing case) |
 | `make spare-list` | writes every spare cell with its cluster and place |
 | `make eco-source` | copies the RTL, model, testbench and cases to `build/eco/src/` and applies the release 1.2 patch, then the reset crossing patch |
-| `make alarm-eco` | the metal-only ECO on a copy of the final database, after the digest check: release 1.2's change and the reset crossing mend |
+| `make alarm-eco` | the metal-only ECO on a copy of the final database, after the digest check against r18's and r23's digests: release 1.2's change and the reset crossing mend |
 | `make signoff-eco-run` | the ECO's GDS and views, the patched RTL's synthesis, and `signoff run signoff/mulgara_eco.toml` |
 | `make test-registers` | the register file's own testbench on the 1.2 RTL (`make test-registers-clear-wins` is its failing case) |
-| `make test-base-digest` | moves one instance of the base and passes when the digest check stops on it |
+| `make test-base-digest` | checks that the base as built matches one digest, moves one of its instances and passes when the digest check stops, naming it against that digest |
+| `make tool-fingerprint` | writes the sha256 of the tool binaries, OpenROAD's shared libraries and the kit's platform and SRAM files to `build/tool_fingerprint.txt` |
+| `make eco-base-digest BASE_DIGEST_OUT=eco/base_1_1_rNN.digest` | writes the digest of the built base, as r18's and r23's were written |
 | `make check-eco-views` | checks that the ECO's LEF and pin order file equal release 1.1's (`make test-check-eco-views` is its failing case) |
 | `make eco-image` | draws the nets that the ECO stage routed over the final layout |
 | `make eco-mask-diff` | compares the ECO's GDS with the base's layer by layer and lists the layers that differ |
@@ -245,13 +259,17 @@ thread count (default 8).
 
 The open sign-off items stand in `signoff/pending`, each with its figure, and `runs/` has the record of every run.
 
-- Release 1.2 is a metal-only change of r18, release 1.1 as the family 25 machines rebuild it, and not of r17, whose
-  masks a chip taking 1.1 would hold (`runs/r18_base_rebuild.rst`); for a chip with r17's masks, 1.2 means every mask
-  again. The head is built on the base that the family 23 machine of r23 and r24 rebuilds, which gives every recorded
-  figure of r17, but r17's database was not kept, so equality of the masks cannot be shown. What differs between the
-  two machine kinds was not found. This stays open in `signoff/pending` as `base-r17`.
-- The head's ECO stage stops at the digest check on a family 25 machine, since its base there is r18; release 1.2's
-  commit, 3d8d8a9, builds there, and not on a family 23 machine.
+- Release 1.2 is a metal-only change of r18, release 1.1 as the machines of r18 to r22 rebuilt it, and not of r17,
+  whose masks a chip taking 1.1 would hold (`runs/r18_base_rebuild.rst`); for a chip with r17's masks, 1.2 means every
+  mask again. The head has been built on r23's base, which gives every recorded figure of r17, but r17's database was
+  not kept, so equality of the masks cannot be shown. This stays open in `signoff/pending` as `base-r17`.
+- Which of the two known bases a machine rebuilds was not traced to a cause: family 25 machines have rebuilt both (r18
+  to r22 gave r18, r25 gave r23's base). A machine whose rebuild matches neither committed digest stops at the ECO
+  stage's digest check, and its base would need a digest and an ECO signed off on it.
+- The head's ECO has not been run on r18, since no machine that the project had in r25 rebuilds r18. Where a machine
+  rebuilds r18, `make signoff` makes the change there for the first time, and whether it routes and signs off there
+  is untried: release 1.2's 34 spare cells were routed on r18 (r20 to r22), the four of the reset crossing mend never
+  were. Release 1.2's commit, 3d8d8a9, checks r18's digest alone and stops on r23's base.
 - Releases 1.0, 1.1 and 1.2 miss the AXI reset's crossings into `u_regs.acknowledge_data` at the slow corner, by up
   to 0.503 ns (r23 on release 1.1's layout). A chip that keeps one of them has that miss, on data that the slave
   drops with the transfer; the head mends it. The crossings of the core reset are met in every release (r23).
