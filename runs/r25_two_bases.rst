@@ -84,3 +84,9 @@ The head's ECO on r18. No machine that this project had during r25 rebuilds r18,
 signed off on r23's base only (r23, r24, r25). On a machine that rebuilds r18 the stage now goes on past the digest
 check; whether the four spare cells of the reset crossing mend route there, and whether that result signs off, is
 untried. Release 1.2's 34 spare cells were routed and signed off on r18 in r20 to r22.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of 089be42, the commit of this record's first version, with an empty ``HOME``: 10
+passed, 0 failed, in 556 s.
