@@ -2,7 +2,7 @@
 
 # The change is made on a copy of release 1.1's final database, in a folder of its own, and signed off by its own
 # configuration. Before anything is edited, the base must equal one of the committed digests of release 1.1's database,
-# one for each machine kind's rebuild: r18 (AMD EPYC family 25) and r23 (family 23).
+# one for each known rebuild of it: r18's and r23's.
 ECO_OUT = build/eco/mulgara
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_REPORTS = $(ECO_OUT)/reports
@@ -26,7 +26,7 @@ $(ECO_VIEWS_DIR)/%: SHELL := /bin/bash
 eco-base-digest test-base-digest: SHELL := /bin/bash
 
 # Digest of the base
-# Run on release 1.1's final database as a machine kind rebuilds it, to write a committed digest named for its run:
+# Run on release 1.1's final database as a machine rebuilds it, to write a committed digest named for its run:
 # make eco-base-digest BASE_DIGEST_OUT=eco/base_1_1_rNN.digest
 eco-base-digest: $(FINAL_DB)
 	test -n "$(BASE_DIGEST_OUT)"

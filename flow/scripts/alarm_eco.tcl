@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] base_digest.tcl]
 read_built_stage $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 
-# Check the base against release 1.1, as one of the known machine kinds rebuilds it
+# Check the base against the known rebuilds of release 1.1
 base_digest_check $block $::env(ECO_BASE_DIGESTS) "alarm eco"
 
 # Note the router's patches on the base's wires, to hold them with the rest of each net
