@@ -85,6 +85,14 @@ signed off on r23's base only (r23, r24, r25). On a machine that rebuilds r18 th
 check; whether the four spare cells of the reset crossing mend route there, and whether that result signs off, is
 untried. Release 1.2's 34 spare cells were routed and signed off on r18 in r20 to r22.
 
+The ECO again at a93e5a9
+------------------------
+
+a93e5a9 changed only a comment of the ECO stage's script, which its stamp hashes. In the same clone, moved to a93e5a9
+with ``git pull``, ``make signoff-eco-run THREADS=8`` and ``make -k eco-own-checks THREADS=8`` made the change again
+on the same base and exited 0 after 2,689 s: ``SIGNOFF PASS mulgara-eco: 32 passed``, every own check passed, the
+same figures (setup +0.064 ns, hold +0.095 ns, 20.609 mW, 79 nets) and the same picture byte for byte.
+
 Continuous integration
 ----------------------
 

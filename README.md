@@ -24,8 +24,8 @@ by `git pull` before any stage read a changed file), gave **SIGNOFF PASS mulgara
 crossing check and its failing cases among them (section "After release 1.2" below, `runs/r23_reset_crossing.rst`).
 r23, the same build in the working checkout, gave the same sign-off figures and the same final DEF. r25, one `make
 signoff THREADS=8` in a fresh clone of 99aff1e on another machine, gave the same two verdicts and figures, exited 0,
-and drew the same ECO picture byte for byte (`runs/r25_two_bases.rst`); the head's figures below come from r24 and r23
-at 11b9bcd and r25 at 99aff1e.
+and drew the same ECO picture byte for byte (`runs/r25_two_bases.rst`), as did its ECO stage, sign-off and own checks
+run again at a93e5a9; the head's figures below come from r24 and r23 at 11b9bcd and r25 at 99aff1e and a93e5a9.
 
 Release 1.2 is commit 3d8d8a9 with run r22 (`git checkout 3d8d8a9`): the alarm interrupts by direction as a metal-only
 ECO on r18, release 1.1 as the machines of r18 to r22 rebuilt it. Release 1.1 is commit 396957c with run r17, and
@@ -106,7 +106,7 @@ takes the head built on r23's base as every mask, since the two bases differ; on
 the five masks above if its base is r23's, which cannot be shown for r17 (`base-r17`). The head built on r18 would be
 a metal-only change of release 1.2's base, but it has not been built (section "Open items and known weaknesses").
 
-| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r24 and r23 at 11b9bcd, r25 at 99aff1e |
+| target (head) | limit | 1.2: r22, 3d8d8a9 | head: r24 and r23 at 11b9bcd, r25 at 99aff1e and a93e5a9 |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS of both configurations | mulgara: 31 passed; mulgara-eco: 32 passed | mulgara: 31 passed; mulgara-eco: 32 passed |
 | reset-assertion crossings, both modes, slow and fast corners | timed, slack >= 0 | not timed by sign-off; the AXI reset misses by up to 0.503 ns (release 1.1's layout, r23) | `make reset-crossing`: core reset into `aclk` setup +1.235 ns and hold +1.259 ns worst; none from the AXI reset, which enters through D |
